@@ -15,21 +15,25 @@ The testbench and the reference model are written from it.
 Clocks and resets
 -----------------
 
-========== ======== ============ ==========================================
-Port       Domain   Period       Notes
-========== ======== ============ ==========================================
-``clk``    core     914 ps       datapath, lookups, counters, SRAMs
-``rst_n``  core     --           active low, synchronous to ``clk``
-``hclk``   fabric   2.5 ns       AHB-Lite, asynchronous to ``clk``
-``hresetn`` fabric  --           active low, synchronous to ``hclk``
-========== ======== ============ ==========================================
+=========== ======== ============ ==========================================
+Port        Domain   Period       Notes
+=========== ======== ============ ==========================================
+``clk``     core     914 ps       datapath, lookups, counters, SRAMs
+``rst_n``   core     --           active low, synchronous to ``clk``
+``hclk``    fabric   2.5 ns       AHB-Lite, asynchronous to ``clk``
+``hresetn`` fabric   --           active low, synchronous to ``hclk``
+=========== ======== ============ ==========================================
 
 Both resets must be asserted and released synchronously to their own clock.
 The block has no reset synchronizer, because its scan flops have no
 asynchronous reset and every control flop is reset synchronously. The switch's
 reset controller therefore drives each reset from a register on that clock.
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, so that the fabric side
-sees every core reset (see Core reset alone).
+sees every core reset (see Core reset alone), and ``hresetn`` for at least one
+``hclk`` cycle. Each reset is timed as an input of its own domain, ``rst_n``
+with the ingress budget (366 ps) and ``hresetn`` with the AHB-Lite budget
+(1.1 ns). In what follows, "while a reset is low" means from the first edge
+that samples it low up to the edge that samples it high again.
 
 Flit format
 -----------
@@ -228,7 +232,7 @@ Port                  Dir   Width  Notes
                                    it is 1
 ===================== ===== ====== =========================================
 
-The switch core grants its buffer of 8 beats by credit pulses after the core
+The switch core grants its buffer of 8 beats (``CREDITS``) by credit pulses after the core
 reset ends. The block's credit count starts at 0 in reset, rises by one for
 each cycle with ``tx_credit`` at 1, and falls by one for each beat sent. A
 beat is sent only while the count is above zero. A credit and a sent beat in

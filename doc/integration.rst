@@ -1,0 +1,203 @@
+Damietta-TLR integration notes
+==============================
+
+Damietta-TLR is delivered as a hard block, one copy per x4 port of the
+switch. It sits between the port's link layer, on its south edge, and the
+switch core, on its north edge, and it is configured over AHB-Lite from the
+west edge. It sustains one flit every seven ``clk`` cycles, and an
+uncontended flit's first beat reaches the switch core within 12 cycles. The
+ports and registers are specified in the Damietta-TLR interface
+specification, and the implementation in the Damietta-TLR block plan. These
+notes give what the top level must provide.
+
+========================== ===============================================
+Item                       Value
+========================== ===============================================
+outline                    a 5:1 strip, estimated 380 x 76 to 410 x 82 um
+outline at RTL freeze      measured: see runs/
+power, power virus, TT     80 mW per copy (estimate), 22 mW of it in macros
+power, measured            measured: see runs/
+signal layers              M1 to M7
+supply layers              M8 and M9, supply pins on M9 only
+========================== ===============================================
+
+Placement and supply
+--------------------
+
+The block's only supply pins are groups of 2 um M9 straps inside 16 um
+squares, one square under each bump. The squares lie on a 48 um grid in two
+rows, at mid-height plus and minus 24 um, in columns symmetric about the
+block's centre. VDD and VSS alternate in a checkerboard, with VDD at the
+south-west square. The top level must place each copy so that the chip's
+bumps fall on these squares, each on a square of the same net. The LEF gives
+the squares' exact positions. The block needs no top-level grid over it, and
+the top routes no signal across it.
+
+An orientation is allowed only if it maps each VDD square onto a VDD bump.
+That depends on the number of bump columns, which RTL freeze fixes.
+
+=============== ===============================
+Bump columns    Orientations that keep the nets
+=============== ===============================
+even            R0, R180
+odd             R0, MY
+=============== ===============================
+
+Pins
+----
+
+================= ============================================ ===============================
+Edge              Pins                                         Order
+================= ============================================ ===============================
+south (ingress)   ``rx_valid``, ``rx_ready``, ``rx_sof``,      ``rx_data[256*k + b]`` at
+                  ``rx_sector_kind``, ``rx_flit_seq``,         position 4b + k from the west
+                  ``rx_data``, ``clk``                         end of the data pins, the
+                                                               other ``rx_`` pins west of
+                                                               them, ``clk`` at mid-length
+north (egress)    ``tx_valid``, ``tx_sof``,                    ``tx_data`` in the same order
+                  ``tx_sector_kind``, ``tx_flit_seq``,         as ``rx_data``, the other
+                  ``tx_credit``, ``tx_data``                   ``tx_`` pins west of it
+west              ``ahb_*``, ``scan_en``, ``test_mode``,
+                  ``scan_in``, ``scan_out``, ``hclk``,
+                  ``hresetn``, ``rst_n``
+================= ============================================ ===============================
+
+With this order, bit 256k + b of the ingress and egress buses lies in one
+column of the block. The link layer and the switch core should bring their
+buses to the block in the same order, so that the top-level wiring runs
+straight into the pins. Pin layers and coordinates are in the LEF.
+
+Clocks
+------
+
+========== ========= ================ =====================================
+Clock      Period    Shift period     Entry
+========== ========= ================ =====================================
+``clk``    914 ps    10 ns            mid-length of the south edge
+``hclk``   2.5 ns    10 ns            west edge, asynchronous to ``clk``
+========== ========= ================ =====================================
+
+The block contains its clock trees and clock gates. Its Liberty model carries
+the insertion delay to the registers behind its ports, and the top balances
+the registers that face the block to it. There are no generated or divided
+clocks.
+
+Resets
+------
+
+============ ======== ==================== ============== =====================
+Reset        Clock    Assert and release   Input budget   Minimum low time
+============ ======== ==================== ============== =====================
+``rst_n``    ``clk``  synchronous          366 ps         32 ``clk`` cycles
+``hresetn``  ``hclk`` synchronous          1.1 ns         one ``hclk`` cycle
+============ ======== ==================== ============== =====================
+
+The switch's reset controller must drive each reset from a register on its
+clock, for assertion as well as release. The block has no reset
+synchronizer, so an asynchronously asserted reset is not allowed. Each
+domain can be reset alone, and the interface specification (section Resets)
+states what the block does then.
+
+Port timing
+-----------
+
+Each input goes straight to a register, and each output comes straight
+from one. The budgets below are the part of each clock period that is spent
+outside the block.
+
+======================= ======== =========== ============ =================== ======
+Ports                   Clock    Input delay Output delay Driver assumed      Load
+======================= ======== =========== ============ =================== ======
+``rx_*``, ``tx_*``      ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   5 fF
+``rst_n``               ``clk``  366 ps
+``ahb_*``               ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
+``hresetn``             ``hclk`` 1.1 ns
+======================= ======== =========== ============ =================== ======
+
+Credits
+-------
+
+The switch core's buffer for this port holds 8 beats. The block's credit
+count is 0 while ``rst_n`` is low, and ``tx_credit`` is ignored then. After
+the core reset ends, the switch core grants its buffer with one credit pulse
+per beat, and a pulse in the first cycle after release is counted. The
+switch core must never return a credit that would raise the count above 8.
+
+Back-to-back flits carry at most eight beats in any ten consecutive cycles.
+The rate therefore holds when a beat's credit is back in the block's count
+within ten cycles of the edge that loaded the beat into the tx register. The
+block takes about three of those cycles itself (estimate), which leaves the
+switch core about seven from sampling a beat to returning its credit. The
+12-cycle latency bound applies to a flit that finds at least 5 credits.
+
+AHB-Lite
+--------
+
+Connect ``ahb_sel`` to HSEL, ``ahb_ready`` to the bus's HREADY and
+``ahb_readyout`` to the slave's HREADYOUT. The slave serves 32-bit accesses
+only, treats each beat of a burst as a single transfer, and accepts writes
+only with ``ahb_prot[1]`` set. ID and STATUS answer with no wait state.
+Accesses to the control register, the counters and the tables cross to
+``clk`` and hold the bus with wait states. A route access can wait up to 16
+core cycles for its bank under full traffic, and the first core access after
+``hresetn`` can wait up to 24 ``hclk`` cycles. While the core is in reset
+those accesses get ERROR, and ``STATUS.core_up`` tells software when the core
+is up again. The register map and the ERROR cases are in the interface
+specification (sections AHB-Lite and Registers).
+
+Test
+----
+
+====== ============ ============= ===================================
+Mode   ``scan_en``  ``test_mode`` Clocks
+====== ============ ============= ===================================
+func   0            0             ``clk`` 914 ps, ``hclk`` 2.5 ns
+shift  1            1             ``clk`` and ``hclk`` at 10 ns
+====== ============ ============= ===================================
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 are on ``clk`` and balanced at about 1,200 flops each
+(estimate), and chain 15 is on ``hclk`` with about 150. Both clocks run
+during shift, and all clock gates are open while ``scan_en`` is 1. The
+measured chain lengths are in runs/.
+
+Hand-off views
+--------------
+
+=========== =================================================== ==============
+View        Content                                             Target
+=========== =================================================== ==============
+GDS         final layout                                        ``make views``
+LEF         abstract with outline, pins, M9 supply pins and     ``make views``
+            obstructions
+Liberty     timing model of the block at the slow and fast      ``make views``
+            corners
+netlist     final Verilog netlist, scan chains stitched         ``make views``
+SPEF        parasitics extracted from the final layout, one     ``make views``
+            file per corner
+SDC         constraints of the func and shift modes             ``make views``
+=========== =================================================== ==============
+
+The power-virus IR map of each rail comes from the sign-off IR analysis and
+is handed over with these views. Figures that rest on the SRAM macros' typical
+timing model are estimates.
+
+IR drop share
+-------------
+
+The specification limits the block's static drop to 2.4% of the supply at
+the power-virus power (3% at 1.25 times that power), measured from its
+M9 supply pins with the bumps as sources. At the top level the drops of the
+levels add. The top-level grid owner's share is the drop from the chip's
+supply down to those pins, and the chip's limit must cover that share and the
+block's together. The block's share is its measured worst drop on each rail.
+As the specification stands, the block's limit is the whole 3%, which leaves
+the top only the drop in the bumps themselves. A larger top-level share needs
+a tighter block limit, agreed in the specification.
+
+====================== =====================
+Rail                   Block's worst drop
+====================== =====================
+VDD                    measured: see runs/
+VSS                    measured: see runs/
+====================== =====================
