@@ -1,0 +1,56 @@
+include = "signoff/tlr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tlr/synth.v"
+odb = "build/tlr/final.odb"
+gds = "build/tlr/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tlr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tlr_shift.sdc"]
+
+# macros: our own models, and Liberty with its placeholder power removed so
+# that macro power is exactly the specification's per-macro figure
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+lib = { slow = "build/macros/fakeram7_256x32.lib", typical = "build/macros/fakeram7_256x32.lib", fast = "build/macros/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/macros/fakeram7_64x28.sv"]
+lib = { slow = "build/macros/fakeram7_64x28.lib", typical = "build/macros/fakeram7_64x28.lib", fast = "build/macros/fakeram7_64x28.lib" }
+
+[power]
+mode = "func"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement"
+
+# table, counter and control access between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.fabric_req", "u_ahb.core_ack", "u_ahb.core_active", "u_ahb.core_up"]
+reason = "four-phase request and acknowledge, the core's busy flag and its reset state, each through tlr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_write", "u_ahb.held_target", "u_ahb.held_index", "u_ahb.held_wdata", "u_ahb.core_rdata"]
+reason = "held command and read data, stable while the request or acknowledge that qualifies them is high"
+
+# inputs that the RTL does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "test_mode", "scan_in"]
+reason = "every beat is served as a single transfer, only HPROT[1] is used, and test inputs serve the scan chains stitched after placement"
