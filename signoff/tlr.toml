@@ -28,8 +28,12 @@ name = "fakeram7_64x28"
 model = ["model/macros/fakeram7_64x28.sv"]
 lib = { slow = "build/macros/fakeram7_64x28.lib", typical = "build/macros/fakeram7_64x28.lib", fast = "build/macros/fakeram7_64x28.lib" }
 
+# the power-virus run's steady window
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # scan is stitched after placement
 [[inserted]]
