@@ -383,10 +383,10 @@ Case                                            Outcome
 =============================================== ===========================================
 Table write and lookups of the same entry       A lookup issued before the write's cycle
                                                 reads the old entry, one issued after reads
-                                                the new one. The two fields of a pair are
-                                                looked up in the same cycle and see the same
-                                                version, and a later field of a flit never
-                                                sees an older version than an earlier one.
+                                                the new one. The fields of a flit are looked
+                                                up in field order, up to two in a cycle, and
+                                                a later field never sees an older version
+                                                than an earlier one.
 Table read and a lookup of the same bank        The read waits or takes a cycle, as for a
                                                 write; lookups return the same results.
 Two table accesses                              Served one at a time, in AHB order.

@@ -59,9 +59,13 @@ A beat is captured in the ingress register and then waits in the hold buffer
 while its fields are looked up. The parser numbers the fields of a flit in
 slot order and issues them in pairs, field 2i to pipe A and field 2i+1 to
 pipe B in the same cycle. A flit with an odd number of fields issues its last
-field alone in pipe A, and a pair never mixes two flits. Both pipes hold
-identical copies of both tables, so the two fields of a pair always see the
-same version of an entry. A route lookup enables only the bank that holds its
+field alone in pipe A, and a pair never mixes two flits. When the link layer
+leaves a gap inside a flit, an even field whose partner has not arrived goes
+ahead alone in pipe A at the first idle cycle, and its partner later goes
+alone in pipe B, so that the gap does not hold up the field's own beat. Both
+pipes hold identical copies of both tables, written in the same cycle, so a
+later field never sees an older version of an entry than an earlier one.
+A route lookup enables only the bank that holds its
 entry.
 
 A beat leaves the hold buffer once all its slots have their results. The

@@ -3,8 +3,9 @@
 // data count carried from the previous beat, and the second numbers the fields, returns
 // the slot classes to the hold buffer and pushes the keys as pairs (field 2i for pipe A,
 // 2i+1 for pipe B) into the pair queue. One pair leaves the queue per cycle for both
-// pipes. Table accesses are arbitrated here rather than in a lookup pipe, because only
-// the issue point sees the banks that both halves of the next pair read.
+// pipes, except that a gap between beats lets a held-back even field go ahead alone.
+// Table accesses are arbitrated here rather than in a lookup pipe, because only the
+// issue point sees the banks that both halves of the next pair read.
 
 module tlr_parser #(
   parameter int HOLD_BEATS = 12,
@@ -91,6 +92,7 @@ module tlr_parser #(
     field_key_t  pipe_a;
     field_key_t  pipe_b;
     logic        lone;
+    logic        b_only;
     logic [1:0]  flit;
     logic [2:0]  index;
   } key_pair_t;
@@ -156,6 +158,7 @@ module tlr_parser #(
   field_key_t            parsed_key [8];
   logic [7:0]            parsed_kind;
   logic [2:0]            parsed_beat;
+  logic                  parsed_last;
   logic [1:0]            parsed_flit;
   logic [ENTRY_BITS-1:0] parsed_entry;
 
@@ -182,6 +185,7 @@ module tlr_parser #(
     end
     parsed_kind <= in_kind;
     parsed_beat <= in_beat;
+    parsed_last <= in_beat == 3'd4;
     parsed_flit <= in_flit;
     parsed_entry <= in_entry;
   end
@@ -208,7 +212,7 @@ module tlr_parser #(
     end
   endfunction
 
-  assign last_beat = parsed_beat == 3'd4;
+  assign last_beat = parsed_last;
   assign keyed_more = parsed_more & field_room;
   assign header_count = 4'($countones(parsed_more));
   assign beat_sum = {1'b0, field_base} + {1'b0, header_count};
@@ -257,6 +261,7 @@ module tlr_parser #(
   // beat an odd field left over goes alone to pipe A. Counts are kept as thermometer codes
   // (total_more[m]: more than m keys in the sequence) to keep this cycle shallow.
   logic       pending_valid;
+  logic       pending_sent;
   field_key_t pending_key;
   logic [2:0] pending_index;
   logic [1:0] pending_flit;
@@ -281,6 +286,8 @@ module tlr_parser #(
     for (int pair = 0; pair < 4; pair++) begin
       pair_push[pair] = last_beat ? total_more[2*pair] : total_more[2*pair+1];
     end
+    // a held-back field already sent gets no pair without a partner
+    pair_push[0] = pair_push[0] & (keyed_more[0] | !pending_sent);
   end
 
   assign pushed = 3'($countones(pair_push));
@@ -378,7 +385,7 @@ module tlr_parser #(
     end
 
     assign lane_lone = last_beat & total_more[{1'b0, offset, 1'b0}] & !total_more[{1'b0, offset, 1'b1}];
-    assign lane_pair[lane] = {lane_key[0], lane_key[1], lane_lone, parsed_flit, pair_base + 3'(offset)};
+    assign lane_pair[lane] = {lane_key[0], lane_key[1], lane_lone, pending_sent & (offset == 2'd0), parsed_flit, pair_base + 3'(offset)};
   end
 
   for (genvar entry = 0; entry < PAIR_DEPTH; entry++) begin : g_entry
@@ -412,6 +419,7 @@ module tlr_parser #(
       read_pointer <= '0;
       read_select <= PAIR_DEPTH'(1);
       queue_count <= '0;
+      queue_empty <= 1'b1;
     end else begin
       write_pointer <= wrapped(pointer_sum);
       if (pop) begin
@@ -419,10 +427,9 @@ module tlr_parser #(
         read_select <= {read_select[PAIR_DEPTH-2:0], read_select[PAIR_DEPTH-1]};
       end
       queue_count <= count_next;
+      queue_empty <= count_next == '0;
     end
   end
-
-  assign queue_empty = queue_count == '0;
 
   // queue head register
   // The oldest pair is kept in a register, loaded from the next entry when a pair leaves
@@ -454,7 +461,7 @@ module tlr_parser #(
 
   always_ff @(posedge clk) begin
     head_pair <= head_next;
-    bank_hit <= (head_next.pipe_a.accel[9:8] == tbl_bank) | (!head_next.lone & (head_next.pipe_b.accel[9:8] == tbl_bank));
+    bank_hit <= (!head_next.b_only & (head_next.pipe_a.accel[9:8] == tbl_bank)) | (!head_next.lone & (head_next.pipe_b.accel[9:8] == tbl_bank));
   end
 
   // next pair
@@ -467,20 +474,24 @@ module tlr_parser #(
   key_pair_t  candidate;
   logic       bypass_ready;
   logic       bypass_issue;
+  logic       alone_issue;
   logic       queue_issue;
   logic [1:0] pending_distance;
   logic [1:0] departed_flit;
   logic [1:0] head_distance;
   logic       want_issue;
+  logic       want_pipe_a;
+  logic       pending_issue;
   logic       issue;
 
-  assign bypass_ready = queue_empty & pending_valid & parsed_valid & (last_beat | (parsed_header != 8'd0));
+  assign bypass_ready = queue_empty & pending_valid & parsed_valid & (parsed_more[0] | (last_beat & !pending_sent));
 
   always_comb begin
     if (queue_empty) begin
       candidate.pipe_a = pending_key;
       candidate.pipe_b = first_key;
-      candidate.lone = parsed_header == 8'd0;
+      candidate.lone = !parsed_valid | !parsed_more[0];
+      candidate.b_only = pending_sent;
       candidate.flit = pending_flit;
       candidate.index = pending_index;
     end else begin
@@ -502,9 +513,11 @@ module tlr_parser #(
     if (!rst_n) begin
       departed_flit <= 2'd0;
       want_issue <= 1'b0;
+      want_pipe_a <= 1'b0;
     end else begin
       departed_flit <= departed_flit + 2'(flit_departed);
       want_issue <= (count_next != '0) & (head_distance < 2'd2);
+      want_pipe_a <= (count_next != '0) & (head_distance < 2'd2) & !head_next.b_only;
     end
   end
 
@@ -527,8 +540,9 @@ module tlr_parser #(
   assign tbl_go = table_active & (!tbl_route | !table_conflict | table_expired);
   assign wait_next = (!table_active || tbl_go) ? 5'd0 : table_wait + 5'd1;
   assign queue_issue = want_issue & !(tbl_go & table_conflict);
-  assign issue = queue_issue | bypass_issue;
-  assign pop = issue;
+  assign pop = queue_issue | bypass_issue;
+  assign pending_issue = bypass_issue | alone_issue;
+  assign issue = queue_issue | pending_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -552,8 +566,34 @@ module tlr_parser #(
     end
   end
 
+  // held-back field alone
+  // In a gap inside a flit, a held-back field goes out alone in pipe A at the first idle
+  // cycle rather than wait for its partner's beat, which would hold up the rewrite of its
+  // own beat. The partner's pair then reads pipe B only. A parsed beat that gives no
+  // bypass counts as idle only once a gap has been seen, so back-to-back flits issue
+  // exactly as before.
+  logic pending_gap;
+
+  assign alone_issue = queue_empty & pending_valid & !pending_sent & !table_active & (pending_distance < 2'd2) & !bypass_ready & (!parsed_valid | pending_gap);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_sent <= 1'b0;
+      pending_gap <= 1'b0;
+    end else begin
+      if (alone_issue) begin
+        pending_sent <= 1'b1;
+      end else if (parsed_valid) begin
+        pending_sent <= pending_sent & !last_beat & !keyed_more[0];
+      end
+      pending_gap <= pending_valid & (pending_gap | !parsed_valid) & !(parsed_valid & last_beat);
+    end
+  end
+
   // lookup keys
-  assign key_a_valid = issue;
+  // Pipe A is not read for a pair whose even field went out alone. For a queued pair
+  // that is known a cycle ahead, so the late table grant meets no extra gate.
+  assign key_a_valid = (want_pipe_a & !(tbl_go & table_conflict)) | (pending_issue & !pending_sent);
   assign key_a_source = candidate.pipe_a.source;
   assign key_a_accel = candidate.pipe_a.accel;
   assign key_a_type = candidate.pipe_a.type_bits;
@@ -578,12 +618,18 @@ module tlr_parser #(
     end
   end
 
-  // queue bounds, and a bypass always pops the first pair pushed in the same cycle
+  // queue bounds, a bypass always pops the first pair pushed in the same cycle, and
+  // every issue reads at least one pipe
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (queue_count <= COUNT_BITS'(PAIR_DEPTH));
+      assert (queue_empty == (queue_count == '0));
       assert (!bypass_issue || (parsed_valid && (pushed != 3'd0) && (write_pointer == read_pointer)));
       assert (!(parsed_valid && (parsed_beat == 3'd0)) || (!pending_valid && (field_base == 4'd0)));
+      assert (!alone_issue || (!want_issue && !bypass_issue));
+      assert (!pending_sent || pending_valid);
+      assert (!issue || key_a_valid || key_b_valid);
+      assert (key_a_valid == (issue & !candidate.b_only));
     end
   end
 

@@ -78,6 +78,7 @@ module tlr_rewrite (
   logic       returned_context;
   logic [2:0] returned_pair;
   logic       returned_lone;
+  logic       returned_a;
   logic       returned_b;
 
   always_ff @(posedge clk) begin
@@ -99,8 +100,6 @@ module tlr_rewrite (
     returned_lone <= issued_lone;
   end
 
-  assign returned_b = returned_valid & !returned_lone;
-
   // result store
   // Even fields come only from pipe A and odd fields only from pipe B, so each entry has
   // one source and a clock gate in place of a load mux.
@@ -110,6 +109,12 @@ module tlr_rewrite (
   logic [3:0]  field_b;
 
   assign field_b = {returned_pair, 1'b1};
+
+  // Results return in field order, so an odd resolved count means that the even field
+  // of this pair went out alone in a gap between beats. Pipe A was not read for the
+  // pair, and only pipe B's half is stored and counted.
+  assign returned_a = returned_valid & !resolved[returned_context][0];
+  assign returned_b = returned_valid & !returned_lone;
 
   for (genvar store = 0; store < 2; store++) begin : g_store
     for (genvar field = 0; field < FIELDS; field++) begin : g_field
@@ -121,7 +126,7 @@ module tlr_rewrite (
       logic [25:0] header;
 
       if (field % 2 == 0) begin : g_pipe_a
-        assign enable = returned_valid & (returned_context == 1'(store)) & (returned_pair == 3'(field / 2));
+        assign enable = returned_a & (returned_context == 1'(store)) & (returned_pair == 3'(field / 2));
         assign source_keep = result_a_keep;
         assign source_header = result_a_header;
       end else begin : g_pipe_b
@@ -254,19 +259,22 @@ module tlr_rewrite (
       ev_drop_mismatch <= 2'd0;
       ev_drop_perm <= 2'd0;
     end else begin
-      ev_kept <= 2'(returned_valid & result_a_keep) + 2'(returned_b & result_b_keep);
-      ev_drop_route <= 2'(returned_valid & result_a_drop_route) + 2'(returned_b & result_b_drop_route);
-      ev_drop_part <= 2'(returned_valid & result_a_drop_partition) + 2'(returned_b & result_b_drop_partition);
-      ev_drop_mismatch <= 2'(returned_valid & result_a_drop_mismatch) + 2'(returned_b & result_b_drop_mismatch);
-      ev_drop_perm <= 2'(returned_valid & result_a_drop_permission) + 2'(returned_b & result_b_drop_permission);
+      ev_kept <= 2'(returned_a & result_a_keep) + 2'(returned_b & result_b_keep);
+      ev_drop_route <= 2'(returned_a & result_a_drop_route) + 2'(returned_b & result_b_drop_route);
+      ev_drop_part <= 2'(returned_a & result_a_drop_partition) + 2'(returned_b & result_b_drop_partition);
+      ev_drop_mismatch <= 2'(returned_a & result_a_drop_mismatch) + 2'(returned_b & result_b_drop_mismatch);
+      ev_drop_perm <= 2'(returned_a & result_a_drop_permission) + 2'(returned_b & result_b_drop_permission);
     end
   end
 
   // A flit's store is cleared as it leaves, and the next flit on that store issues only
-  // after that.
+  // after that. Pairs return in order within a flit, and the pair after a lone even field
+  // is never lone itself.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(flit_departed && returned_valid && (returned_context == head_context)));
+      assert (!returned_valid || (resolved[returned_context][3:1] == returned_pair));
+      assert (!(returned_valid && resolved[returned_context][0] && returned_lone));
     end
   end
 
