@@ -105,3 +105,8 @@ ci-flow: pdn
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK) build/macros
+
+# the checks CI runs on every landing (README: test command)
+.PHONY: ci
+ci:
+	bash tests/ci.sh
