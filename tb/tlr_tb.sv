@@ -330,6 +330,10 @@ module tlr_tb;
   int uncontended_flits;
   int padded_flits;
   int checked_flits;
+  input_flit last_flit;
+  int last_latency;
+  int last_pads;
+  bit last_contended;
   longint beats_sent;
 
   // switch core
@@ -617,6 +621,10 @@ module tlr_tb;
                contended ? "contended" : "uncontended");
     sof_edges.push_back(out_first_edge);
     sof_times.push_back($realtime);
+    last_flit = flit;
+    last_latency = latency;
+    last_pads = pads;
+    last_contended = contended;
     if (pads > 0) begin
       padded_flits++;
       if (latency < LATENCY_BOUND)
@@ -1286,6 +1294,49 @@ module tlr_tb;
     return finish_flit(builder);
   endfunction
 
+  // sectors without a header up to the given slot: idle, control or both slots idle
+  function automatic void filler_to(flit_builder builder, int slot, int style);
+    while (builder.cursor < slot) begin
+      if (builder.cursor % 2 == 1)
+        builder.align();
+      else if (style == 0 || (style == 2 && random.chance(40)))
+        builder.idle_sector();
+      else if (style == 1 || random.chance(50))
+        builder.control_sector();
+      else
+        builder.empty_sector();
+    end
+  endfunction
+
+  // Beat 0 ends on an even field, so the pair is split: its partner is the
+  // first header of a later beat. The last field of beat 0 may owe data
+  // that runs on into the next beats.
+  function automatic stimulus_flit packing_split(int first_fields, int partner_beat, int later_fields);
+    flit_builder builder;
+    int tail;
+    builder = new(random, $sformatf("beat 0 ends on field %0d, its partner opens beat %0d with %0d headers",
+                                    first_fields - 1, partner_beat, later_fields));
+    tail = 8 * partner_beat - first_fields - 1;
+    tail = random.range(0, tail > 15 ? 15 : tail);
+    headers(builder, first_fields, tail);
+    data_slots(builder);
+    filler_to(builder, 8 * partner_beat, random.below(3));
+    headers(builder, later_fields, 0);
+    return finish_flit(builder);
+  endfunction
+
+  // one field in each beat, so that fields 0, 2 and 4 each wait for a partner
+  function automatic stimulus_flit packing_one_per_beat();
+    flit_builder builder;
+    builder = new(random, "one field in each beat");
+    for (int b = 0; b < BEATS; b++) begin
+      filler_to(builder, 8 * b + 2 * random.below(b == 4 ? 3 : 4), 2);
+      builder.header(field_header(0));
+      builder.align();
+    end
+    return finish_flit(builder);
+  endfunction
+
   // Scheduling and draining
 
   function automatic int flits_pending();
@@ -1316,6 +1367,28 @@ module tlr_tb;
       @(posedge clk);
     repeat (random.range(1, 4))
       @(posedge clk);
+  endtask
+
+  // one flit alone, its beats taken at the given edges after beat 0
+  task automatic send_timed(stimulus_flit flit, int offset[BEATS]);
+    string taken;
+    for (int b = 1; b < BEATS; b++)
+      flit.gap_before[b] = offset[b] - offset[b - 1] - 1;
+    send_alone(flit);
+    if (last_flit == null || last_flit.seq != flit.seq) begin
+      fail($sformatf("%s: flit %0d not seen at egress", flit.label, flit.seq));
+      return;
+    end
+    taken = "";
+    for (int b = 1; b < BEATS; b++)
+      taken = {taken, $sformatf(" +%0d", last_flit.beat_edge[b] - last_flit.first_edge)};
+    for (int b = 1; b < BEATS; b++)
+      if (last_flit.beat_edge[b] - last_flit.first_edge != offset[b])
+        fail($sformatf("%s: beats taken at +0%s, not at the offsets asked for", flit.label, taken));
+    if (last_contended)
+      fail($sformatf("%s: sent alone but counted as contended", flit.label));
+    if (verbose)
+      $display("%s: beats at +0%s, first beat after %0d cycles, %0d pads", flit.label, taken, last_latency, last_pads);
   endtask
 
   task automatic check_counters(string when);
@@ -1467,6 +1540,38 @@ module tlr_tb;
       send_alone(flit);
     end
 
+    // link-layer gaps around a split pair
+    for (int round = 0; round < 3; round++) begin
+      int offsets[BEATS];
+
+      // five fields and an idle slot, sector 3 idle, no header until beat 4
+      builder = new(random, $sformatf("5 fields in beat 0, beats 1 to 3 without a header (style %0d), fields in beat 4", round));
+      headers(builder, 5, 0);
+      builder.idle_slot();
+      builder.idle_sector();
+      filler_to(builder, 32, round);
+      headers(builder, round == 1 ? 1 : 3 + round, 0);
+      offsets = '{0, 1, 3, 4, 8};
+      send_timed(finish_flit(builder), offsets);
+
+      // the same gaps with the partner field in beats 1 to 4
+      for (int partner_beat = 1; partner_beat < BEATS; partner_beat++) begin
+        int first_fields;
+        int later_fields;
+        first_fields = 2 * random.below(4) + 1;
+        later_fields = random.range(1, partner_beat == 4 ? 6 : 14 - first_fields < 8 ? 14 - first_fields : 8);
+        offsets[0] = 0;
+        for (int b = 1; b < BEATS; b++)
+          offsets[b] = offsets[b - 1] + 1 + (b == partner_beat ? random.range(2, 6) : random.below(3));
+        send_timed(packing_split(first_fields, partner_beat, later_fields), offsets);
+      end
+
+      offsets[0] = 0;
+      for (int b = 1; b < BEATS; b++)
+        offsets[b] = offsets[b - 1] + 1 + random.range(1, 4);
+      send_timed(packing_one_per_beat(), offsets);
+    end
+
     for (int i = 0; i < 30; i++) begin
       flit = packing_random(random.range(0, 14));
       if (random.chance(30))
@@ -1489,6 +1594,34 @@ module tlr_tb;
     kept_percent = 60;
     plan_tables(20, 8, 12, 6, 4, -1);
     enable_traffic(1'b1);
+
+    // back to back, any packing of up to 14 fields, credits returned at once
+    begin
+      int first;
+      real rate;
+      flit_builder builder;
+      set_credits(100, 1, 1);
+      first = sof_edges.size() + 10;
+      for (int i = 0; i < 80; i++) begin
+        case (random.below(6))
+          0: flit = packing_dense();
+          1: flit = packing_one_per_beat();
+          2: begin
+            builder = new(random, "no occupied sector");
+            flit = finish_flit(builder);
+          end
+          3: flit = packing_split(2 * random.below(4) + 1, random.range(1, 4), random.range(1, 6));
+          default: flit = packing_random(random.range(0, 14));
+        endcase
+        send(flit);
+      end
+      wait_drained(4000);
+      rate = cycles_per_flit(first, first + 60);
+      $display("FIGURE mixed_cycles_per_flit %0.3f", rate);
+      if (rate > 7.0)
+        fail($sformatf("%0.3f cycles per flit over back-to-back mixed packings, above 7", rate));
+    end
+
     for (int phase = 0; phase < 4; phase++) begin
       case (phase)
         0: set_credits(100, 1, 1);
@@ -1927,6 +2060,34 @@ module tlr_tb;
     end
     wait_drained(6000);
 
+    // writes to the hot entries while gapped flits split their pairs
+    begin
+      int write_ids[$];
+      hot_percent = 100;
+      for (int i = 0; i < 24; i++) begin
+        stimulus_flit flit;
+        if (i % 3 == 2)
+          flit = packing_one_per_beat();
+        else
+          flit = packing_split(2 * random.below(4) + 1, random.range(1, 4), random.range(1, 6));
+        for (int b = 1; b < BEATS; b++)
+          flit.gap_before[b] = random.below(5);
+        send(flit);
+      end
+      for (int i = 0; i < 16; i++) begin
+        repeat (random.range(5, 30))
+          @(posedge clk);
+        if (i % 2)
+          write_ids.push_back(route_write(hot_routes[random.below(hot_routes.size())], route_entry(random.chance(85), 0)));
+        else
+          write_ids.push_back(partition_write(hot_sources[random.below(hot_sources.size())], partition_entry(1'b1, 0, 8'hFF)));
+      end
+      foreach (write_ids[i])
+        ahb_wait(write_ids[i], response);
+      wait_drained(6000);
+      hot_percent = 50;
+    end
+
     // a valid route entry overwritten invalid: later fields must drop
     value = tables.route_now(hot_routes[1]);
     value[31] = 1'b1;
@@ -2080,6 +2241,41 @@ module tlr_tb;
       wait_drained(4000);
     end
 
+    // back-to-back table reads as the core goes down: each one is answered,
+    // with the entry or with ERROR, and the core reset lands at a different
+    // point of the crossing in each round
+    begin
+      int waiting_errors;
+      waiting_errors = 0;
+      for (int round = 0; round < 8; round++) begin
+        int ids[$];
+        ahb_request_t access;
+        for (int i = 0; i < 4; i++) begin
+          access = request(1'b0, ADDR_ROUTE + 16'(4 * group_routes[0][i]), '0);
+          access.expectation = EXPECT_ANY;
+          ids.push_back(ahb_push(access));
+        end
+        repeat (2 + round)
+          @(posedge hclk);
+        core_reset_request = 40;
+        foreach (ids[i]) begin
+          ahb_wait(ids[i], response);
+          if (response.aborted)
+            fail($sformatf("table read %0d of round %0d across a core reset got no response", i, round));
+          else if (response.error && i > 0)
+            waiting_errors++;
+          else if (!response.error && response.rdata != tables.route_now(group_routes[0][i]))
+            fail($sformatf("table read across a core reset returned %08h", response.rdata));
+        end
+        while (rst_n !== 1'b1)
+          @(posedge clk);
+        poll_status(1'b1, rst_rise_time, "rst_n rose");
+      end
+      if (waiting_errors == 0)
+        fail("no queued table read met the core reset");
+    end
+    enable_traffic(1'b1);
+
     for (int i = 0; i < 40; i++)
       send(packing_random(random.range(0, 16)));
     wait_drained(6000);
@@ -2223,6 +2419,7 @@ module tlr_tb;
     driver_gap = 0;
     driver_offering = 1'b0;
     in_flit = null;
+    last_flit = null;
     in_beat = 0;
     flits_started = 0;
     flits_finished = 0;
