@@ -58,3 +58,67 @@ reason = "held command and read data, stable while the request or acknowledge th
 what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "test_mode", "scan_in"]
 reason = "every beat is served as a single transfer, only HPROT[1] is used, and test inputs serve the scan chains stitched after placement"
+
+# Resets and clocks: the resets are timed as inputs of their own domain with
+# that domain's interface budget (a reset register in the switch drives each).
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.366]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "hclk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan shift keeps the functional interface budgets, and the tester's scan
+# pins get 3 ns of the 10 ns shift period each way.
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.366]
+output_ns = [0.0, 0.457]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.366]
+output_ns = [0.0, 0.457]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -28,7 +28,7 @@ signoff_step() {
     signoff run "$@" | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-step function signoff_step signoff/tlr.toml --only lock,design,bench,mutants
+step function signoff_step signoff/tlr.toml --only lock,design,bench,mutants,coverage
 step xcheck bash tests/xcheck.sh
 step window_depths bash tests/window_depths.sh
 step flow make ci-flow NUM_CORES=8

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something. Figures at SS come from the flow's
+own reports with ideal clocks before the clock tree. IR figures rest on the
+typical-only SRAM models and on an activity estimate, so they are estimates.
+
+============================= ========== =========== ========= ======= ======== ===== ========== ==========================
+Run                           Stage      WNS clk     TNS clk   Hold    Overflow DRC   Cells      Area (cells, um2)
+============================= ========== =========== ========= ======= ======== ===== ========== ==========================
+``synth-w8``                  synthesis  --          --        --      --       --    77,495     12,800
+``synth-w6``                  synthesis  --          --        --      --       --    74,048     12,374
+``place-w6``                  placement  -8.2 ps     -8.2 ps   n/r     n/r      n/r   78,725     17,732 (53% of the core)
+``ir-place-w6``               placement  --          --        --      --       --    75,182     --
+``bench-gaps``                RTL bench  --          --        --      --       --    --         --
+============================= ========== =========== ========= ======= ======== ===== ========== ==========================
+
+n/r: not reached. Hold is not judged before the clock tree. The runs are
+described in synthesis.rst, placement.rst, ir_placement.rst and
+latency_gaps.rst.

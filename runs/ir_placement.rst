@@ -1,0 +1,31 @@
+IR drop at placement
+====================
+
+``ir-place-w6`` solved the static drop on an earlier placement of the
+``synth-w6`` netlist than ``place-w6`` (made by an earlier version of
+``flow/place.tcl``, 75,182 powered instances, die 411.2 x 86.4 um) with the grid
+of ``flow/pdn.tcl`` and the supply fed only at the M9 strap groups under the
+18 bumps (9 columns, 48 um apart, centred on the die, rows at mid-height plus
+and minus 24 um, VDD at the south-west bump). The power is an estimate:
+activity 0.5 on every net, scaled so that the cells take 58.0 mW and the
+macros 22.0 mW (80 mW at TT), then multiplied by 1.25.
+
+=====  ========  ========  ==========================  ==============================
+Rail   Drop      Share     Location (um)               Instance
+=====  ========  ========  ==========================  ==============================
+VDD    10.63 mV  1.52%     (92.3, 37.2)                ``u_lookup_b/u_part/u_macro``
+VSS     9.26 mV  1.32%     (81.5, 61.0)                ``u_lookup_b/place10302``
+=====  ========  ========  ==========================  ==============================
+
+The limit is 3% at 1.25 times power. The worst points sit in the macro zone:
+the partition tables are crossed by only one or two M6 straps, and the 8 um
+channels between facing route banks hold one M5 pair each. Halving M8 and M9
+to 12.5% per rail on an earlier placement raised the drop from 1.71% to
+2.66%, so the grid keeps 25% per rail.
+
+The same activity without scaling (129.7 mW of cells and macros, analysed at
+1.25 times that) read 2.01% on VDD and 1.94% on VSS. The power-virus VCD from
+the bench's ``workload`` run has not yet been used, and the hot-spot fixes
+and the before-and-after record wait for it.
+
+.. image:: ../doc/images/ir_placement.png
