@@ -1,16 +1,4 @@
 # Damietta-TLR implementation flow
-#
-# Stage      script                 reads                 writes
-# synth      flow/config.mk (ORFS)  rtl/*.sv              build/tlr/synth.v
-# floorplan  flow/floorplan.tcl     build/tlr/synth.v     build/tlr/floorplan.odb
-# scan_swap  flow/scan_swap.tcl     floorplan.odb         build/tlr/scan_swap.odb
-# pdn        flow/pdn.tcl           scan_swap.odb         build/tlr/pdn.odb
-# place      flow/place.tcl         pdn.odb               build/tlr/global_place.odb, build/tlr/place.odb
-# scan_stitch flow/scan_stitch.tcl  place.odb             build/tlr/scan_stitch.odb
-# cts        flow/cts.tcl           scan_stitch.odb       build/tlr/cts.odb
-#
-# A stage runs again only when the content of one of its inputs changes: the
-# SHA-256 of its inputs is kept in build/tlr/STAGE.sha256 and compared.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -38,7 +26,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 PLACE_INPUTS := flow/place.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/pdn.odb
 
 # $(call stage,NAME,INPUTS,OUTPUT,COMMAND,SETTINGS) runs COMMAND unless
-# OUTPUT exists and INPUTS with SETTINGS hash to the stamped sum.
+# OUTPUT exists and INPUTS with SETTINGS hash to the sum in
+# build/tlr/NAME.sha256, so a stage runs again when the content of an input
+# changes, whatever its date.
 define stage
 	@mkdir -p $(BUILD)
 	@for input in $(2); do [ -e $$input ] || { echo "$(1): missing input $$input"; exit 1; }; done; \
@@ -64,41 +54,44 @@ macros:
 	    tclsh flow/macro_liberty.tcl $(KIT)/lib/NLDM/$$macro.lib build/macros/$$macro.lib; \
 	done
 
+# rtl/*.sv to build/tlr/synth.v
 synth: macros
 	$(call stage,synth,flow/config.mk $(RTL) $(MACRO_LIBS),$(BUILD)/synth.v,\
 	    $(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v,$(SYNTH_DONT_USE))
 
+# synth.v to floorplan.odb
 floorplan: synth
 	$(call stage,floorplan,flow/floorplan.tcl $(BUILD)/synth.v,$(BUILD)/floorplan.odb,\
 	    $(OPENROAD) flow/floorplan.tcl)
 
-# flop swap to SDFH
+# scan flop swap, floorplan.odb to scan_swap.odb
 scan_swap: floorplan
 	$(call stage,scan_swap,flow/scan_swap.tcl flow/corners.tcl $(MACRO_LIBS) $(BUILD)/floorplan.odb,$(BUILD)/scan_swap.odb,\
 	    $(OPENROAD) flow/scan_swap.tcl)
 
-# power grid
+# power grid, scan_swap.odb to pdn.odb
 pdn: scan_swap
 	$(call stage,pdn,flow/pdn.tcl $(BUILD)/scan_swap.odb,$(BUILD)/pdn.odb,\
 	    PDN_INPUT=$(BUILD)/scan_swap.odb PDN_OUTPUT=$(BUILD)/pdn.odb $(OPENROAD) flow/pdn.tcl)
 
+# pdn.odb to global_place.odb and place.odb
 place: pdn
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb,\
 	    $(OPENROAD) flow/place.tcl)
 
-# chains stitched by location
+# scan chains, place.odb to scan_stitch.odb
 scan_stitch: place
 	$(call stage,scan_stitch,flow/scan_stitch.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/place.odb,$(BUILD)/scan_stitch.odb,\
 	    $(OPENROAD) flow/scan_stitch.tcl)
 
-# clock tree
+# clock tree, scan_stitch.odb to cts.odb
 cts: scan_stitch
 	$(call stage,cts,flow/cts.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/scan_stitch.odb,$(BUILD)/cts.odb,\
 	    $(OPENROAD) flow/cts.tcl)
 
-# CI runs the flow through global placement, which stops on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply.
+# CI runs the flow through global placement (pdn.odb to global_place.odb),
+# which stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
 ci-flow: pdn
 	$(call stage,global_place,$(PLACE_INPUTS),$(BUILD)/global_place.odb,\
 	    PLACE_STOP=global $(OPENROAD) flow/place.tcl)
@@ -110,3 +103,33 @@ clean:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# static IR drop on the placed database, with the report and the drop map
+.PHONY: ir power_sources picture route finish clock-skew
+ir: place
+	mkdir -p $(BUILD)/ir
+	IR_INPUT=$(BUILD)/place.odb $(OPENROAD) flow/ir_power.tcl 2>&1 | tee $(BUILD)/ir/power.log
+	$(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir/ir.log
+
+# sign-off feed points on the bump straps
+power_sources: pdn
+	SOURCES_INPUT=$(BUILD)/pdn.odb $(OPENROAD) flow/power_sources.tcl
+
+# layout picture of the placed block, coloured by unit
+picture: place
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_CSV=$(BUILD)/boxes.csv $(OPENROAD) flow/layout_dump.tcl
+	python3 flow/layout_picture.py $(BUILD)/boxes.csv doc/images/layout.png
+
+# global and detailed routing
+route: cts
+	$(call stage,route,flow/route.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/route.odb,\
+	    $(OPENROAD) flow/route.tcl)
+
+# filler, final database, DEF and GDS
+finish: route
+	$(call stage,finish,flow/finish.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/route.odb,$(BUILD)/final.gds,\
+	    $(OPENROAD) flow/finish.tcl)
+
+# core clock skew at SS, TT and FF on the final database
+clock-skew: finish
+	openroad -no_init -no_splash -exit tests/clock_skew.tcl

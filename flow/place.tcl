@@ -152,6 +152,32 @@ while {[llength $loads] > 24} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# threshold voltages
+# Synthesis maps about 29% of the cells to SLVT, over the specification's
+# 28%, and most of them sit on paths with hundreds of ps to spare. Every
+# SLVT cell whose outputs keep 250 ps of slack takes the LVT cell of the
+# same footprint, and timing repair then recovers what that costs.
+set relaxed {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} continue
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+    }
+    if {$slack > 250} {
+        lappend relaxed $inst
+    }
+}
+foreach inst $relaxed {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+}
+puts "threshold voltages: [llength $relaxed] SLVT cells to LVT"
+
 repair_timing -setup -repair_tns 100
 
 # detailed placement

@@ -84,6 +84,27 @@ proc clock_domain {net} {
   return $domain
 }
 
+# A flop behind a clock gate sits on another branch of the tree than the
+# free-running flops of its domain.
+proc clock_gated {net} {
+  global gated_net
+  if {[info exists gated_net($net)]} {
+    return $gated_net($net)
+  }
+  set gated 0
+  set driver [signal_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set gated 1
+    } elseif {[is_buffer $inst]} {
+      set gated [clock_gated [[single_input $inst] getNet]]
+    }
+  }
+  set gated_net($net) $gated
+  return $gated
+}
+
 # scan flops and their domains
 set flops {}
 foreach inst [$block getInsts] {
@@ -167,7 +188,8 @@ dict for {inst domain} $flops {
   if {[dict exists $second_of $inst]} {
     lappend members [dict get $second_of $inst]
   }
-  dict lappend units $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+  set gated [clock_gated [[$inst findITerm CLK] getNet]]
+  dict lappend units $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members $gated]
 }
 
 # Order a group of units through x-bins in a serpentine, up one bin and down
@@ -226,9 +248,12 @@ proc split_even {units parts} {
 
 # The scan pins sit on the west edge, and the functional budgets on them
 # leave no room for a run along the strip. Each clk chain therefore takes a
-# lane across the strip, out east along the lower half of the lane and back
-# west along the upper half, so that both ends lie near the west edge. The
-# lanes take the chains in the order of their scan_in pins, north first.
+# lane across the strip and comes back, so that both ends lie near the west
+# edge: out east through the free-running flops of the lane and back west
+# through the gated ones. The gated and free branches of the tree are
+# balanced only coarsely, and every hop between them is a hold risk, so a
+# chain crosses between them once. The lanes take the chains in the order
+# of their scan_in pins, north first.
 set core_chains 15
 set lanes [lreverse [split_even [lsort -integer -index 1 [dict get $units clk]] $core_chains]]
 set pins {}
@@ -244,8 +269,15 @@ foreach pin [lsort -integer -decreasing -index 1 $pins] lane $lanes {
   if {[llength $lane] < 2} {
     error "scan stitch: chain [lindex $pin 0] gets fewer than two clk flops"
   }
-  lassign [split_even [lsort -integer -index 1 $lane] 2] lower upper
-  set order [concat [serpentine $lower east] [serpentine $upper west]]
+  set free [lsearch -all -inline -index 3 $lane 0]
+  set gated [lsearch -all -inline -index 3 $lane 1]
+  set order {}
+  if {[llength $free] > 0} {
+    set order [serpentine $free east]
+  }
+  if {[llength $gated] > 0} {
+    set order [concat $order [serpentine $gated west]]
+  }
   dict set chains [lindex $pin 0] [list clk $order]
 }
 
