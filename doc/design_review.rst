@@ -119,8 +119,9 @@ specification.
        fold and insertion add up to about 990 ps at SS with OCV, against
        914 ps.
      - medium
-     - Beat 4 has a register of its own, and the tree and fold run from it.
-       A flit still takes at most seven egress cycles.
+     - Beat 4 waits one cycle in the tx register with ``tx_valid`` low while
+       the tree and fold run from it, and leaves with its CRC at the next
+       edge. A flit takes six egress cycles of the seven the rate allows.
      - signoff timing (setup at SS), bench run workload
    * - Padding between a header and its data (a)
      - At the deadline, pads at the end of output beat 0 put idle sectors
@@ -164,6 +165,16 @@ specification.
        ``hresetn`` the fabric holds new core accesses until the crossing has
        been idle for 4 ``hclk`` cycles.
      - bench run fabric_reset
+   * - Link-layer gaps inside a flit (later change)
+     - With seven cycles between the beats of a flit, beat 0's odd field
+       waited for its partner's beat, so beat 0 was rewritten late and the
+       first beat left after 36 cycles (60 with 13-cycle gaps).
+     - high
+     - A field whose partner has not arrived goes alone in pipe A at the
+       first idle cycle, and its partner later alone in pipe B. The table
+       rule becomes "a later field never sees an older version".
+     - bench runs latency (gapped and split-pair flits) and tables (writes
+       during gapped traffic)
    * - Fabric scan chain (minor)
      - The fabric domain has about 150 flops, not enough for a balanced
        chain of 850.

@@ -14,9 +14,10 @@ notes give what the top level must provide.
 Item                       Value
 ========================== ===============================================
 outline                    a 5:1 strip, estimated 380 x 76 to 410 x 82 um
-outline at RTL freeze      measured: see runs/
+outline, first placement   core 406.84 x 82.08 um, die 411.16 x 86.40 um;
+                           set at RTL freeze, not yet declared
 power, power virus, TT     80 mW per copy (estimate), 22 mW of it in macros
-power, measured            measured: see runs/
+power, measured            not yet measured on the power-virus activity
 signal layers              M1 to M7
 supply layers              M8 and M9, supply pins on M9 only
 ========================== ===============================================
@@ -198,6 +199,6 @@ a tighter block limit, agreed in the specification.
 ====================== =====================
 Rail                   Block's worst drop
 ====================== =====================
-VDD                    measured: see runs/
-VSS                    measured: see runs/
+VDD                    1.52% at 1.25x (estimate, placement)
+VSS                    1.32% at 1.25x (estimate, placement)
 ====================== =====================

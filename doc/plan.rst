@@ -226,15 +226,15 @@ the 16:1 sector multiplexer, the nine-level tree, the fold and the insertion,
 about 990 ps at SS with OCV against the 914 ps period. We split it into three
 stages:
 
-1. The crossbar loads beats 0 to 3 into the tx register and beat 4 into a
-   register of its own.
+1. The crossbar loads each beat into the tx register. Beat 4 comes in with
+   its CRC field at zero and ``tx_valid`` low.
 2. From the tx register, the tree and the fold update R at the next edge.
-3. From beat 4's register, the tree and the fold finish with the remainder of
-   beat 3, and the result is written into bits 992 to 1023 as beat 4 moves
-   into the tx register.
+3. For beat 4 the tree and the fold finish with the remainder of beat 3, and
+   the result is written into bits 992 to 1023 of the tx register at the
+   next edge, when beat 4 is sent.
 
-Beat 4 therefore enters the tx register two edges after beat 3, and a flit
-takes six egress cycles of its seven. Stages 2 and 3 are about fifteen gate
+Beat 4 is therefore sent two edges after beat 3, and a flit takes six egress
+cycles of its seven. Stages 2 and 3 are about fifteen gate
 levels. We allow a cycle about twenty levels of simple gates (about 550 ps of
 logic), the rest of the period going to the 27 ps uncertainty, the 5% OCV
 derate, the scan flops' clock to output and setup, and wire. The CRC trees
@@ -368,7 +368,7 @@ macro area (8 x 351.1 + 2 x 87.8 um²)        2,985 um²
 core area, (cells + macros) / 0.46           28,900 to 33,700 um²
 height, square root of (area / 5)            76 to 82 um
 length                                       380 to 410 um
-core outline at RTL freeze                   measured: see runs/
+core outline, first placement                406.84 x 82.08 um (run ``place-w6``)
 ============================================ ============================
 
 The cell area is the first estimate (8,500 to 10,400 um²) plus the four extra
@@ -460,7 +460,8 @@ rails (M1, M2) and     0.5%     short runs between M5 straps, but the most
 vias up to M5                   resistive layers, under the crossbar and CRC
                                 columns where every bit switches at once
 total                  2.4%     the specification's limit at 1x power
-worst drop, each rail           measured: see runs/
+worst drop, each rail           VDD 1.52%, VSS 1.32% at 1.25x (estimate,
+                                run ``ir-place-w6``)
 ====================== ======== ============================================
 
 The M8 and M9 share takes the largest part because a one-dimensional estimate
@@ -486,19 +487,22 @@ Size
 The cell estimates are taken before CTS and hold repair, at
 ``WINDOW_SECTORS`` = 8 and ``HOLD_BEATS`` = 12.
 
+The measured column is the synthesis at ``WINDOW_SECTORS`` = 6 (run
+``synth-w6``), and the placed instances come from run ``place-w6``.
+
 ====================================== ================== =====================
 Unit                                   Cells (estimate)   Cells (measured)
 ====================================== ================== =====================
-ingress and hold buffer                19,800             measured: see runs/
-window and crossbar                    12,300             measured: see runs/
-CRC                                    11,000             measured: see runs/
-parser and rewrite                     4,500              measured: see runs/
-lookups                                1,600              measured: see runs/
-egress                                 1,900              measured: see runs/
-registers, crossings and counters      2,400              measured: see runs/
-total                                  53,500             measured: see runs/
-flops                                  18,100             measured: see runs/
-placed instances                       57,000 to 60,000   measured: see runs/
+ingress and hold buffer                19,800             27,196
+window and crossbar                    12,300             15,624 (depth 6)
+CRC                                    11,000             7,682
+parser and rewrite                     4,500              16,850
+lookups                                1,600              1,780
+egress                                 1,900              2,196
+registers, crossings and counters      2,400              2,592
+total                                  53,500             74,048
+flops                                  18,100             21,846
+placed instances                       57,000 to 60,000   78,725
 ====================================== ================== =====================
 
 The ingress estimate grew from 13,700 with eight entries. The four extra
