@@ -1,0 +1,84 @@
+# Damietta-TLR
+
+Damietta-TLR is the transaction-layer rewrite engine of one x4 UALink switch
+port. It takes 640-byte flits from the link layer as five 1,024-bit beats,
+looks every request and response field up in a route table and a partition
+table (two lookup pipes, ten SRAM macros), rewrites the accelerator ID, the
+egress port and the tag, squeezes empty sectors out of the flit, recomputes
+the CRC and hands the flit to the switch core under credit flow control. It
+runs at 1.09375 GHz in ASAP7, one flit every seven cycles, and its tables and
+counters are reached over AHB-Lite on a 400 MHz fabric clock. The block is
+implemented flat, as one level (`tlr`), so its flat timing is its own timing.
+
+![Placed block, coloured by unit](doc/images/layout.png)
+
+The picture is the placed block (`make picture`, drawn by
+`flow/layout_dump.tcl` and `flow/layout_picture.py`). The route banks stand
+against the north edge at the west end, the ingress register and hold buffer
+(blue) run along the south edge where the rx pins are, and the window,
+crossbar and CRC lie along the north edge under the tx pins.
+
+**Status: not signed off.** The flow runs through placement and scan
+stitching. Clock tree, routing, GDS and a whole `signoff run` have not been
+run on the real design yet, and RTL freeze is not declared.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | placed, ideal clocks: worst slack -8.2 ps | `place-w6` |
+| Fabric clock | 2.5 ns | placed: +1,067 ps | `place-w6` |
+| Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
+| First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
+| Size | about 50,000 instances, 10 macros | 74,048 cells at synthesis, 78,725 placed (window depth 6) | `synth-w6`, `place-w6` |
+| Utilization at the outline | 46% | outline from 46% of synthesized area; 53% placed | `place-w6` |
+| SLVT share | at most 28% of cells | 27.7% | `place-w6` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.32% (estimate, at placement) | `ir-place-w6` |
+| Core clock skew | 80 ps | not measured (no clock tree yet) | |
+| Hold at FF | met | not measured (no clock tree yet) | |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
+
+Every figure comes from a run recorded in [runs/](runs/README.rst). The IR
+figures rest on an activity estimate and on the typical-only SRAM models, so
+they are estimates. The synthesis and placement runs predate the lookup change
+that lets a field go alone when its partner's beat is late (about 30 flops).
+
+## What is open
+
+- Clock tree, routing, GDS, DRC and LVS on the real design (the scripts exist
+  and have run on a small test block only).
+- The whole `signoff run signoff/tlr.toml` in both modes and `make signoff`.
+- IR on the power-virus activity from the bench, the hot-spot fixes and the
+  before-and-after record.
+- Size: the block is about 50% over the planned 50,000 instances. The
+  12-beat hold buffer that the rate needs is the main cause; the window depth
+  is already at the lowest value of its range (runs/synthesis.rst).
+
+## Using the repository
+
+The project needs the installed tools: the `signoff` command (the
+project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
+Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the flow through global placement, `signoff run --early` on it, and the floorplan check |
+| `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/tlr/` |
+| `make scan_stitch`, `make ir`, `make picture` | scan chains, the IR analysis with its map, the layout picture |
+| `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS (not yet run on this design) |
+
+A stage runs again only when the content of one of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `model/` | the reference model and the SRAM behavioural models |
+| `tb/` | the self-checking testbench (`design.json` at the root lists its runs) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
+| `signoff/` | the sign-off configuration and the locked limits |
+| `tests/` | the project's own checks, their bad inputs, and the CI script |
+| `doc/` | the plan, the interface specification, the review table and integration notes |
+| `runs/` | the table of runs and their records |
