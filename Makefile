@@ -133,3 +133,15 @@ finish: route
 # core clock skew at SS, TT and FF on the final database
 clock-skew: finish
 	openroad -no_init -no_splash -exit tests/clock_skew.tcl
+
+# floorplan, scan and routing-layer targets; CHECK_DB and CHECK_CHAINS name
+# a later database and its chain list
+CHECK_DB ?= build/tlr/global_place.odb
+CHECK_CHAINS ?=
+.PHONY: check-floorplan scan-shift
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) tests/floorplan_check.tcl
+
+# shift through every chain of the stitched or final design
+scan-shift:
+	tests/scan_shift.sh $(or $(SHIFT_DB),build/tlr/final.odb) build/tlr/scan_chains.txt

@@ -472,7 +472,7 @@ if {$chain_list eq ""} {
         dict set scan_flops $inst 1
       }
     }
-    foreach register [all_registers -edge_triggered] {
+    foreach register [all_registers] {
       set inst [sta::sta_to_db_inst $register]
       if {![[$inst getMaster] isBlock] && ![dict exists $scan_flops $inst]} {
         lappend plain [$inst getName]
