@@ -152,12 +152,19 @@ while {[llength $loads] > 24} {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+repair_timing -setup -repair_tns 100
+
+# detailed placement
+detailed_placement
+optimize_mirroring
 
 # threshold voltages
 # Synthesis maps about 29% of the cells to SLVT, over the specification's
-# 28%, and most of them sit on paths with hundreds of ps to spare. Every
-# SLVT cell whose outputs keep 250 ps of slack takes the LVT cell of the
-# same footprint, and timing repair then recovers what that costs.
+# 28%, and most of them sit on paths with hundreds of ps to spare. Once the
+# cells are legal, every SLVT cell whose outputs keep 250 ps of slack takes
+# the LVT cell of the same footprint, and a second repair recovers what that
+# costs. Swapped before the first repair, they leave that repair short.
+estimate_parasitics -placement
 set relaxed {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -178,11 +185,9 @@ foreach inst $relaxed {
 }
 puts "threshold voltages: [llength $relaxed] SLVT cells to LVT"
 
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-
-# detailed placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 write_db build/tlr/place.odb
