@@ -11,10 +11,13 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``synth-w8``                  synthesis  --          --        --      --       --    77,495     12,800
 ``synth-w6``                  synthesis  --          --        --      --       --    74,048     12,374
 ``place-w6``                  placement  -8.2 ps     -8.2 ps   n/r     n/r      n/r   78,725     17,732 (53% of the core)
+``place-final``               placement  -13.2 ps    -13.2 ps  n/r     n/r      n/r   78,305     17,677 (53% of the core)
 ``ir-place-w6``               placement  --          --        --      --       --    75,182     --
+``scan-w6``                   scan       --          --        --      --       --    --         --
 ``bench-gaps``                RTL bench  --          --        --      --       --    --         --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. The runs are
-described in synthesis.rst, placement.rst, ir_placement.rst and
-latency_gaps.rst.
+described in synthesis.rst, placement.rst (``place-w6`` and
+``place-final``), ir_placement.rst, scan.rst
+and latency_gaps.rst.

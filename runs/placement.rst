@@ -26,3 +26,26 @@ register per region of the strip, with the reset's effect on every interface
 delayed by the same stage, as the plan allows.
 
 Not run at this stage: hold (judged after the clock tree), routing, DRC.
+
+Final placement of this session
+-------------------------------
+
+``place-final`` ran ``make place`` from the committed scripts on the RTL
+with the split-pair lookup change (73,716 cells and 21,873 flops at
+synthesis, core 406.94 x 82.08 um, die 411.26 x 86.40 um). Placement now
+swaps every SLVT cell whose outputs keep more than 250 ps of slack to LVT
+after detailed placement and repairs again. The first version did the swap
+before the first repair and ended at -70.3 ps (TNS -960 ps), with two
+datapath paths failing as well (``u_ingress/head_context`` through the
+rewrite, -35 ps, and ``u_rewrite/rw_keep[0]`` through the crossbar select to
+``tx_sector_kind``, -23.5 ps). With the swap after repair::
+
+    worst slack max -13.2
+    tns max -13.2
+    Design area 17677 um^2 53% utilization.
+    SLVT: 6130 of 78305 cells (7.8%)
+    place: 653 s
+
+The one failing endpoint is again the core reset into
+``u_ingress/read_select[1]``, and ``hclk`` has +1,019.5 ps. A second run on
+the same inputs gave identical figures.

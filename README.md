@@ -26,13 +26,13 @@ run on the real design yet, and RTL freeze is not declared.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | placed, ideal clocks: worst slack -8.2 ps | `place-w6` |
-| Fabric clock | 2.5 ns | placed: +1,067 ps | `place-w6` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | placed, ideal clocks: worst slack -13.2 ps (one endpoint, the reset tree) | `place-final` |
+| Fabric clock | 2.5 ns | placed: +1,019.5 ps | `place-final` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 74,048 cells at synthesis, 78,725 placed (window depth 6) | `synth-w6`, `place-w6` |
-| Utilization at the outline | 46% | outline from 46% of synthesized area; 53% placed | `place-w6` |
-| SLVT share | at most 28% of cells | 27.7% | `place-w6` |
+| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 78,305 placed (window depth 6) | `place-final` |
+| Utilization at the outline | 46% | core 406.94 x 82.08 um from 46% of synthesized area; 53% placed | `place-final` |
+| SLVT share | at most 28% of cells | 7.8% | `place-final` |
 | Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.32% (estimate, at placement) | `ir-place-w6` |
 | Core clock skew | 80 ps | not measured (no clock tree yet) | |
 | Hold at FF | met | not measured (no clock tree yet) | |
@@ -40,8 +40,11 @@ run on the real design yet, and RTL freeze is not declared.
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). The IR
 figures rest on an activity estimate and on the typical-only SRAM models, so
-they are estimates. The synthesis and placement runs predate the lookup change
-that lets a field go alone when its partner's beat is late (about 30 flops).
+they are estimates, and they come from an earlier placement of the same
+netlist than `place-final`. Run `place-final` used the scripts and RTL of
+commit 01ecff5. `make ci` took 29 minutes in a clean clone (function checks
+5.8, simulations 6, flow to global placement 13.6, early run 3.3), which is
+over the 20 minutes aimed at.
 
 ## What is open
 
