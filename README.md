@@ -12,7 +12,7 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Placed block, coloured by unit](doc/images/layout.png)
 
-The picture is the placed block (`make picture`, drawn by
+The picture is the placed block of run `place-final` (`make picture`, drawn by
 `flow/layout_dump.tcl` and `flow/layout_picture.py`). The route banks stand
 against the north edge at the west end, the ingress register and hold buffer
 (blue) run along the south edge where the rx pins are, and the window,
