@@ -59,9 +59,9 @@ set_output_delay {*}$fabric -max 1100 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # scan ports
-# They carry nothing in this mode, and get the budgets of their chain's
-# clock so that every chain end stays timed: chains 0 to 14 run on clk and
-# chain 15 on hclk.
+# They carry nothing in this mode. Chains 0 to 14 run on clk and chain 15 on
+# hclk, and each port takes the functional budget of its chain's clock so
+# that every chain end stays timed.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max 366 $core_scan_in

@@ -119,12 +119,14 @@ foreach entry $sram_clocks {
     }
 
     # A macro's clock pin loads about as much as 40 flops, so it gets a
-    # strong buffer right outside its pin edge, on the level of the tree
-    # that feeds the leaf buffers of its nearest registers. Detailed
-    # placement legalizes the buffer with the repair buffers.
+    # strong buffer of its own right outside its pin edge. The buffer is fed
+    # two levels above the leaf buffer of the nearest registers, because its
+    # long wires make it slower than a leaf. The balancing below pads it if
+    # it comes out early. Detailed placement legalizes it later.
     set feed $nearest
-    set driver [$nearest getFirstOutput]
-    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set feed [[[$driver getInst] findITerm A] getNet]
     }
     set box [$macro getBBox]
@@ -145,6 +147,131 @@ foreach entry $sram_clocks {
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# skew balancing
+# The tree builder balances the subtrees under the clock gates against each
+# other and against the free registers only roughly. On this strip the late
+# arrival of clk at SS spread over about 95 ps after the tree, with group
+# means 80 ps apart and the registers under one strip-wide gate up to 65 ps
+# apart. The tree is therefore walked from the root, and every part whose
+# latest register is early by a whole pad delay or more gets pads in front
+# of it, as high up as possible, so that no register ends up later than
+# the latest one of the tree. A register that its leaf leaves behind is
+# padded alone. A second pass fills what the estimated pad delay left over.
+set pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_delay 24.0
+set pad_count 0
+
+proc pad {iterm} {
+    global block pad_cell pad_count
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm disconnect
+    set buffer [odb::dbInst_create $block $pad_cell clock_pad_$pad_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set padded_net [odb::dbNet_create $block clock_pad_net_$pad_count]
+    $padded_net setSigType CLOCK
+    [$buffer findITerm Y] connect $padded_net
+    $iterm connect $padded_net
+    incr pad_count
+}
+
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+proc clock_output {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm GCLK]
+    }
+    return [$inst findITerm Y]
+}
+
+# Latest arrival under each buffer and gate of the clk tree, and the tree's
+# own nodes in walking order from the root.
+proc latest_below {net} {
+    global latest nodes arrival sinks
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+            lappend nodes $inst
+            dict set latest $inst [latest_below [[clock_output $inst] getNet]]
+            lappend found [dict get $latest $inst]
+        } elseif {[dict exists $arrival [$inst getName]/[[$iterm getMTerm] getName]]} {
+            set time [dict get $arrival [$inst getName]/[[$iterm getMTerm] getName]]
+            lappend sinks [list $iterm $time $net]
+            lappend found $time
+        }
+    }
+    if {[llength $found] == 0} {
+        return -1e9
+    }
+    return [tcl::mathfunc::max {*}$found]
+}
+
+proc balance {limit} {
+    global latest nodes arrival sinks pad_delay block
+    set arrival [dict create]
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [get_property $pin arrival_max_rise]
+    }
+    set latest [dict create]
+    set nodes {}
+    set sinks {}
+    latest_below [[$block findBTerm clk] getNet]
+    set added [dict create]
+    foreach inst $nodes {
+        set driver [[[clock_input $inst] getNet] getFirstOutput]
+        set above 0.0
+        if {$driver ne "NULL" && [dict exists $added [$driver getInst]]} {
+            set above [dict get $added [$driver getInst]]
+        }
+        set count [expr {int(floor(($limit - [dict get $latest $inst] - $above) / $pad_delay))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            pad [clock_input $inst]
+        }
+        dict set added $inst [expr {$above + max($count, 0) * $pad_delay}]
+    }
+
+    # A register well ahead of the others on its leaf gets a pad of its own.
+    foreach sink $sinks {
+        lassign $sink iterm time net
+        set driver [$net getFirstOutput]
+        set above 0.0
+        if {$driver ne "NULL" && [dict exists $added [$driver getInst]]} {
+            set above [dict get $added [$driver getInst]]
+        }
+        set count [expr {int(floor(($limit - $time - $above) / $pad_delay))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            pad $iterm
+        }
+    }
+}
+
+proc report_spread {stage} {
+    set arrivals [lmap pin [all_registers -clock clk -clock_pins] { get_property $pin arrival_max_rise }]
+    puts [format "clock balance: %s, clk late arrival at SS %.1f to %.1f ps, %d pads" \
+        $stage [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $::pad_count]
+    return [tcl::mathfunc::max {*}$arrivals]
+}
+
+set limit [report_spread "after the tree"]
+balance $limit
+estimate_parasitics -placement
+report_spread "first pass"
+balance $limit
+global_connect
+estimate_parasitics -placement
+report_spread "second pass"
 
 # setup and hold repair at SS and FF
 repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
