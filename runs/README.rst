@@ -14,6 +14,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``place-final``               placement  -13.2 ps    -13.2 ps  n/r     n/r      n/r   78,305     17,677 (53% of the core)
 ``ir-place-w6``               placement  --          --        --      --       --    75,182     --
 ``scan-w6``                   scan       --          --        --      --       --    --         --
+``ir-place-final``            placement  --          --        --      --       --    78,315     --
 ``bench-gaps``                RTL bench  --          --        --      --       --    --         --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 

@@ -28,4 +28,13 @@ The same activity without scaling (129.7 mW of cells and macros, analysed at
 the bench's ``workload`` run has not yet been used, and the hot-spot fixes
 and the before-and-after record wait for it.
 
+The same analysis on the database of ``place-final`` (``ir-place-final``,
+78,315 instances, the cells at 109.8 mW before scaling) gave::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      10.66      1.52      1.22       4.59  (  92.2,  37.2)  u_lookup_b/u_part/u_macro
+    VSS       8.81      1.26      1.01       4.20  (  80.9,  59.9)  u_lookup_b/wire3334
+
+The map below is that run's.
+
 .. image:: ../doc/images/ir_placement.png

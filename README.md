@@ -33,15 +33,14 @@ run on the real design yet, and RTL freeze is not declared.
 | Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 78,305 placed (window depth 6) | `place-final` |
 | Utilization at the outline | 46% | core 406.94 x 82.08 um from 46% of synthesized area; 53% placed | `place-final` |
 | SLVT share | at most 28% of cells | 7.8% | `place-final` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.32% (estimate, at placement) | `ir-place-w6` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement) | `ir-place-final` |
 | Core clock skew | 80 ps | not measured (no clock tree yet) | |
 | Hold at FF | met | not measured (no clock tree yet) | |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). The IR
 figures rest on an activity estimate and on the typical-only SRAM models, so
-they are estimates, and they come from an earlier placement of the same
-netlist than `place-final`. Run `place-final` used the scripts and RTL of
+they are estimates. Runs `place-final` and `ir-place-final` used the scripts and RTL of
 commit 01ecff5. `make ci` took 29 minutes in a clean clone (function checks
 5.8, simulations 6, flow to global placement 13.6, early run 3.3), which is
 over the 20 minutes aimed at.
