@@ -16,9 +16,10 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``scan-w6``                   scan       --          --        --      --       --    --         --
 ``ir-place-final``            placement  --          --        --      --       --    78,315     --
 ``bench-gaps``                RTL bench  --          --        --      --       --    --         --
+``bench-final``               RTL bench  --          --        --      --       --    --         --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. The runs are
 described in synthesis.rst, placement.rst (``place-w6`` and
-``place-final``), ir_placement.rst, scan.rst
-and latency_gaps.rst.
+``place-final``), ir_placement.rst, scan.rst,
+latency_gaps.rst and bench.rst.
