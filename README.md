@@ -41,9 +41,9 @@ run on the real design yet, and RTL freeze is not declared.
 Every figure comes from a run recorded in [runs/](runs/README.rst). The IR
 figures rest on an activity estimate and on the typical-only SRAM models, so
 they are estimates. Runs `place-final` and `ir-place-final` used the scripts and RTL of
-commit 01ecff5. `make ci` took 29 minutes in a clean clone (function checks
-5.8, simulations 6, flow to global placement 13.6, early run 3.3), which is
-over the 20 minutes aimed at.
+commit 01ecff5. `make ci` took 23 and 29 minutes in two clean-clone runs (the
+last: function checks 4.4, simulations 4.7, flow to global placement 10.4,
+early run 2.7, floorplan check 0.5), which is over the 20 minutes aimed at.
 
 ## What is open
 
