@@ -46,7 +46,7 @@ endef
 
 .PHONY: all macros synth floorplan scan_swap pdn place scan_stitch cts ci-flow clean
 
-all: cts
+all: finish
 
 # power-free copies of the macros' Liberty, for the flow and for sign-off
 macros:
@@ -104,12 +104,59 @@ clean:
 ci:
 	bash tests/ci.sh
 
-# static IR drop on the placed database, with the report and the drop map
-.PHONY: ir power_sources picture route finish clock-skew
-ir: place
+.PHONY: power_sources picture route finish clock-skew
+
+# the project's own sign-off scripts on the final database, and the power
+# table of sign-off's power check (written by make signoff, or by power-run)
+FINAL_DB ?= $(BUILD)/final.odb
+POWER_TSV ?= build/signoff/tlr/power/instances.tsv
+FAULTS := build/faults
+.PHONY: slvt-share utilization macro-power power-run ir ir-estimate own-faults
+
+slvt-share:
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) tests/slvt_share.tcl
+
+utilization:
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) tests/utilization.tcl
+
+macro-power:
+	python3 tests/macro_power.py $(POWER_TSV) signoff/tlr.toml
+
+# sign-off's power check alone, into its own folder
+power-run:
+	signoff run signoff/tlr.toml --only power -j $(NUM_CORES) --out build/signoff/tlr.power
+
+# static IR drop at 1.25 times the power-virus power, with the drop map
+ir:
 	mkdir -p $(BUILD)/ir
-	IR_INPUT=$(BUILD)/place.odb $(OPENROAD) flow/ir_power.tcl 2>&1 | tee $(BUILD)/ir/power.log
-	$(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir/ir.log
+	IR_DB=$(FINAL_DB) IR_POWER_TSV=$(POWER_TSV) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir/ir.log
+
+# the same on the placed database, from an activity estimate
+ir-estimate:
+	mkdir -p $(BUILD)/ir_estimate
+	IR_INPUT=$(BUILD)/place.odb IR_OUTPUT=$(BUILD)/ir_estimate $(OPENROAD) flow/ir_power.tcl 2>&1 | tee $(BUILD)/ir_estimate/power.log
+	IR_DB=$(BUILD)/place.odb IR_POWER_TSV=$(BUILD)/ir_estimate/estimate.tsv IR_OUTPUT=$(BUILD)/ir_estimate \
+	    $(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir_estimate/ir.log
+
+# each of these scripts must fail on its bad input
+own-faults:
+	mkdir -p $(FAULTS)
+	FAULT_INPUT=$(FINAL_DB) FAULT_OUTPUT=$(FAULTS)/slvt_swap.odb $(OPENROAD) tests/faults/slvt_swap.tcl
+	! CHECK_DB=$(FAULTS)/slvt_swap.odb $(OPENROAD) tests/slvt_share.tcl | tee $(FAULTS)/slvt_swap.log
+	grep -q '^slvt share: FAIL SLVT' $(FAULTS)/slvt_swap.log
+	CASE_INPUT=$(FINAL_DB) CASE_OUTPUT=$(FAULTS)/utilization_46.odb CASE_PCT=46 $(OPENROAD) tests/cases/utilization_core.tcl
+	CHECK_DB=$(FAULTS)/utilization_46.odb $(OPENROAD) tests/utilization.tcl
+	FAULT_INPUT=$(FINAL_DB) FAULT_OUTPUT=$(FAULTS)/utilization_empty_core.odb $(OPENROAD) tests/faults/utilization_empty_core.tcl
+	! CHECK_DB=$(FAULTS)/utilization_empty_core.odb $(OPENROAD) tests/utilization.tcl | tee $(FAULTS)/utilization_empty_core.log
+	grep -q '^utilization: FAIL .* empty core' $(FAULTS)/utilization_empty_core.log
+	python3 tests/macro_power.py tests/cases/macro_power_tlr.tsv signoff/tlr.toml
+	! python3 tests/macro_power.py tests/faults/macro_power_kit_liberty.tsv signoff/tlr.toml
+	tclsh tests/faults/ir_power_table.tcl $(POWER_TSV) $(FAULTS)/ir_tables
+	for table in header number stranger short; do \
+	    ! IR_DB=$(FINAL_DB) IR_POWER_TSV=$(FAULTS)/ir_tables/$$table.tsv IR_OUTPUT=$(FAULTS)/ir_$$table \
+	        $(OPENROAD) flow/ir.tcl > $(FAULTS)/ir_$$table.log 2>&1 || exit 1; \
+	    grep -H '^Error: .*IR: ' $(FAULTS)/ir_$$table.log; \
+	done
 
 # sign-off feed points on the bump straps
 power_sources: pdn
@@ -131,8 +178,14 @@ finish: route
 	    $(OPENROAD) flow/finish.tcl)
 
 # core clock skew at SS, TT and FF on the final database
-clock-skew: finish
+clock-skew:
 	openroad -no_init -no_splash -exit tests/clock_skew.tcl
+
+# every stage from synthesis to GDS, the sign-off command and our own
+# scripts; the time of the whole run is printed at the end
+.PHONY: signoff
+signoff:
+	bash tests/signoff.sh
 
 # floorplan, scan and routing-layer targets; CHECK_DB and CHECK_CHAINS name
 # a later database and its chain list

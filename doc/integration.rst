@@ -52,15 +52,16 @@ Edge              Pins                                         Order
 ================= ============================================ ===============================
 south (ingress)   ``rx_valid``, ``rx_ready``, ``rx_sof``,      ``rx_data[256*k + b]`` at
                   ``rx_sector_kind``, ``rx_flit_seq``,         position 4b + k from the west
-                  ``rx_data``, ``clk``                         end of the data pins, the
+                  ``rx_data``, ``clk``, ``rst_n``              end of the data pins, the
                                                                other ``rx_`` pins west of
                                                                them, ``clk`` at mid-length
+                                                               and ``rst_n`` next to it
 north (egress)    ``tx_valid``, ``tx_sof``,                    ``tx_data`` in the same order
                   ``tx_sector_kind``, ``tx_flit_seq``,         as ``rx_data``, the other
                   ``tx_credit``, ``tx_data``                   ``tx_`` pins west of it
 west              ``ahb_*``, ``scan_en``, ``test_mode``,
                   ``scan_in``, ``scan_out``, ``hclk``,
-                  ``hresetn``, ``rst_n``
+                  ``hresetn``
 ================= ============================================ ===============================
 
 With this order, bit 256k + b of the ingress and egress buses lies in one

@@ -281,7 +281,10 @@ than one ``hclk`` period (under three ``clk`` cycles) could fall between two
 samples. Thirty-two cycles (29 ns, nearly twelve ``hclk`` periods) leave ample
 margin, so that a waiting access always ends with ERROR. ``rst_n`` reaches
 control flops along the whole strip within the cycle that remains after its
-input budget. If that tree does not close, we register ``rst_n`` once near its
+input budget. Its pin therefore sits next to ``clk`` at mid-length of the
+south edge, so that the tree spans half the strip each way. From the west
+edge, the first clock tree run left the east end of the ingress 61 ps short.
+If that tree does not close, we register ``rst_n`` once near its
 pin and pass ``tx_credit`` through the same number of stages, so that a credit
 in the first cycle after release is still counted. ``hresetn`` is never
 delayed this way, because the AHB address phase is sampled directly at the
@@ -376,8 +379,8 @@ hold buffer entries. Their 4,096 SDFH flops (0.36 um² each) and multiplexers
 add about 1,750 um² at the low end, and about 2,100 um² with the growth that
 the high end allows for.
 
-Ingress pins sit on the south edge, egress pins on the north edge, and the
-AHB-Lite, test, ``hclk`` and reset pins on the west edge. From west to east,
+Ingress pins and ``rst_n`` sit on the south edge, egress pins on the north
+edge, and the AHB-Lite, test, ``hclk`` and ``hresetn`` pins on the west edge. From west to east,
 the strip holds the AHB slave and the counters, then the macro zone, then the
 datapath.
 

@@ -51,9 +51,9 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # clk and hclk trees
-# clk enters at mid-length of the south edge. The builder's first branch
-# runs from the pin to the centre of the strip and splits east and west
-# along the centre line.
+# clk enters at mid-length of the south edge. The builder runs its trunk
+# from the pin north to the middle of the strip and branches east and west
+# from there, one tree for the registers and one for the clock gates.
 repair_clock_inverters
 clock_tree_synthesis \
     -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
@@ -64,10 +64,10 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # SRAM clock pins onto the register tree
-# Each macro gets a leaf buffer of its own, fed from the same level of the
-# tree as the leaf buffers of the registers nearest to its clock pin, so it
-# is clocked in step with them and loads no register leaf. The search
-# follows buffers only, never a clock gate.
+# Each macro gets a buffer of its own on the branch of the register tree
+# that serves the registers nearest to its clock pin, so it is clocked in
+# step with them and loads no register leaf. The search follows buffers
+# only, never a clock gate.
 proc leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -151,16 +151,22 @@ estimate_parasitics -placement
 # skew balancing
 # The tree builder balances the subtrees under the clock gates against each
 # other and against the free registers only roughly. On this strip the late
-# arrival of clk at SS spread over about 95 ps after the tree, with group
+# arrival of clk at SS spread over about 100 ps after the tree, with group
 # means 80 ps apart and the registers under one strip-wide gate up to 65 ps
 # apart. The tree is therefore walked from the root, and every part whose
 # latest register is early by a whole pad delay or more gets pads in front
 # of it, as high up as possible, so that no register ends up later than
 # the latest one of the tree. A register that its leaf leaves behind is
 # padded alone. A second pass fills what the estimated pad delay left over.
+# Pads below a branch point lengthen the part of two clock paths that is not
+# shared, so hops between distant branches lose a little hold slack to the
+# derates.
 set pad_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set pad_delay 24.0
 set pad_count 0
+
+# A pad delays a clock input by 24 to 32 ps at SS. Planning with the low end
+# makes a pass fall short rather than overshoot.
+set pad_delay 24.0
 
 proc pad {iterm} {
     global block pad_cell pad_count
@@ -272,6 +278,11 @@ balance $limit
 global_connect
 estimate_parasitics -placement
 report_spread "second pass"
+
+# The mean arrival that the port budgets count from has moved with the
+# pads, so the constraints are read once more.
+read_constraints
+estimate_parasitics -placement
 
 # setup and hold repair at SS and FF
 repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose

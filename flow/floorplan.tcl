@@ -205,20 +205,23 @@ for {set position 0} {$position < [llength [ports rx_data]]} {incr position} {
 }
 
 # The clock enters at mid-length of the south edge, with a few free
-# tracks on each side of it.
+# tracks on each side of it. The core reset takes one of them. From the west
+# edge its tree had to span the whole strip after the 366 ps input budget,
+# and missed setup at the east end by 61 ps after the clock tree.
 set datapath_left [expr {$zone_right + $halo}]
 set pitch [expr {($core_right - $datapath_left) / ([llength $rx_pins] + 8)}]
 set clock_x [expr {($core_right + $margin) / 2.0}]
 set clock_slot [expr {int(($clock_x - $datapath_left) / $pitch)}]
 place_pin_row [lrange $rx_pins 0 [expr {$clock_slot - 5}]] M5 south $datapath_left $pitch
 place_pin_row {clk} M5 south $clock_x $pitch
+place_pin_row {rst_n} M5 south [expr {$clock_x + 2 * $pitch}] $pitch
 place_pin_row [lrange $rx_pins [expr {$clock_slot - 4}] end] M5 south [expr {$datapath_left + ($clock_slot + 4) * $pitch}] $pitch
 place_pin_row $tx_pins M5 north $datapath_left $pitch
 
 # The west edge carries, from north to south, the scan and test pins, the
-# resets and the AHB-Lite port with hclk in its middle.
+# fabric reset and the AHB-Lite port with hclk in its middle.
 set ahb_pins [ports ahb_*]
-set west_pins [concat [ports {scan_* test_mode}] [ports {rst_n hresetn}] \
+set west_pins [concat [ports {scan_* test_mode}] [ports hresetn] \
     [linsert $ahb_pins [expr {[llength $ahb_pins] / 2}] hclk]]
 set west_pitch [expr {($height - 2.0) / [llength $west_pins]}]
 place_pin_row [lreverse $west_pins] M4 west [expr {$margin + 1.0}] $west_pitch

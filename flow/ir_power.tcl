@@ -1,4 +1,4 @@
-# Instance power for the static IR analysis
+# Estimated instance power for IR analysis before routing, in sign-off's table format
 
 set_thread_count $::env(NUM_CORES)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -22,67 +22,51 @@ foreach macro {fakeram7_256x32 fakeram7_64x28} {
 read_db $database
 read_sdc [expr {[info exists ::env(IR_SDC)] ? $::env(IR_SDC) : "constraints/tlr_func.sdc"}]
 set block [ord::get_db_block]
-
-# wire resistance
-# The platform gives M8 and M9 none, and the solver stops without it. Both
-# get 0.4 ohm a square, as M7 has, which is also what sign-off uses.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
 estimate_parasitics -placement
 
 # activity
-# Until the workload's VCD exists, every net is taken to toggle at the stated
-# rate in each cycle of the fastest clock, with random data. The cells' power
-# is then scaled so that cells and macros draw the estimated power-virus
-# power, 80 mW at TT. A VCD's activity stands as it is, unscaled.
-if {[info exists ::env(IR_VCD)]} {
-  if {![info exists ::env(IR_VCD_SCOPE)]} {
-    error "IR power: IR_VCD needs IR_VCD_SCOPE, the design's instance path in the VCD"
-  }
-  read_vcd -scope $::env(IR_VCD_SCOPE) $::env(IR_VCD)
-  set source "activity of $::env(IR_VCD)"
-} else {
-  set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : 0.5}]
-  set target_mw [expr {[info exists ::env(IR_TARGET_MW)] ? $::env(IR_TARGET_MW) : 80.0}]
-  set_power_activity -global -activity $activity -duty 0.5
-  set_power_activity -input -activity $activity -duty 0.5
-  set source "estimate, activity $activity on every net, scaled to $target_mw mW in all"
-}
+# Every net is taken to toggle at the stated rate in each cycle of the
+# fastest clock, with random data. The cells' power is then scaled so that
+# cells and macros draw the estimated power-virus power, 80 mW at TT.
+set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : 0.5}]
+set target_mw [expr {[info exists ::env(IR_TARGET_MW)] ? $::env(IR_TARGET_MW) : 80.0}]
+set_power_activity -global -activity $activity -duty 0.5
+set_power_activity -input -activity $activity -duty 0.5
 
 # instance power
-# The macros' Liberty copies carry no power, so each macro draws its fixed
-# figure.
+# Macro rows carry their Liberty's power, which the power-free copies make
+# zero, as in sign-off's table. flow/ir.tcl adds each macro's fixed figure,
+# which is also taken out of the target here.
 set macro_mw {fakeram7_256x32 2.5 fakeram7_64x28 1.0}
 set scene [sta::cmd_scene]
 set cell_watts 0.0
 set macro_watts 0.0
-set powers {}
 set macros 0
+set names {}
 foreach sta_inst [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $sta_inst]
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[dict exists $macro_mw $master]} {
-    set watts [expr {[dict get $macro_mw $master] * 1e-3}]
-    set macro_watts [expr {$macro_watts + $watts}]
-    incr macros
-    lappend powers [$inst getName] $watts 1
-    continue
-  }
+  lappend names $name
+  dict set cell_of $name $master
   if {[$sta_inst liberty_cell] eq "NULL"} {
+    dict set power_of $name {0.0 0.0 0.0}
     continue
   }
-  set watts [lindex [sta::instance_power $sta_inst $scene] 3]
-  set cell_watts [expr {$cell_watts + $watts}]
-  lappend powers [$inst getName] $watts 0
+  lassign [sta::instance_power $sta_inst $scene] internal switching leakage
+  dict set power_of $name [list $internal $switching $leakage]
+  if {[dict exists $macro_mw $master]} {
+    set macro_watts [expr {$macro_watts + [dict get $macro_mw $master] * 1e-3 + $internal + $switching + $leakage}]
+    incr macros
+  } else {
+    set cell_watts [expr {$cell_watts + $internal + $switching + $leakage}]
+  }
 }
 if {$cell_watts <= 0.0 || $macros != 10} {
   error "IR power: cells draw [expr {1e3 * $cell_watts}] mW and $macros of the ten macros were found"
 }
-set scale 1.0
-if {![info exists ::env(IR_VCD)]} {
-  set scale [expr {($target_mw * 1e-3 - $macro_watts) / $cell_watts}]
-}
+set scale [expr {($target_mw * 1e-3 - $macro_watts) / $cell_watts}]
 
 # unbuffered nets
 # Before the clock tree is built, a clock gate can drive a thousand flops on
@@ -92,11 +76,6 @@ if {![info exists ::env(IR_VCD)]} {
 # which the tree's buffers will stand.
 set spread_watts 0.0
 set spread_drivers {}
-foreach {name watts is_macro} $powers {
-  if {!$is_macro} {
-    dict set power_of $name $watts
-  }
-}
 foreach sta_inst [sta::network_leaf_instances] {
   set inst [sta::sta_to_db_inst $sta_inst]
   if {[$sta_inst liberty_cell] eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -108,37 +87,40 @@ foreach sta_inst [sta::network_leaf_instances] {
       continue
     }
     foreach load [[$iterm getNet] getITerms] {
-      set load_name [[$load getInst] getName]
-      if {[$load isInputSignal] && [dict exists $power_of $load_name]} {
-        lappend loads $load_name
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        lappend loads [[$load getInst] getName]
       }
     }
   }
   if {[llength $loads] <= 100} {
     continue
   }
-  set switching [lindex [sta::instance_power $sta_inst $scene] 1]
   set name [$inst getName]
-  dict set power_of $name [expr {[dict get $power_of $name] - $switching}]
+  set switching [lindex [dict get $power_of $name] 1]
+  dict set power_of $name [lreplace [dict get $power_of $name] 1 1 0.0]
   set share [expr {$switching / [llength $loads]}]
   foreach load $loads {
-    dict set power_of $load [expr {[dict get $power_of $load] + $share}]
+    set power [dict get $power_of $load]
+    dict set power_of $load [lreplace $power 1 1 [expr {[lindex $power 1] + $share}]]
   }
   set spread_watts [expr {$spread_watts + $switching}]
   lappend spread_drivers "$name ([llength $loads] pins)"
 }
 
-# The solver runs in a session without Liberty, because with Liberty read it
-# takes the cells' own power and not the power set here. It gets this
-# database, which holds the layer resistances, and the table.
-set table [open $output/power.tsv w]
-foreach {name watts is_macro} $powers {
-  puts $table "$name\t[expr {$is_macro ? $watts : [dict get $power_of $name] * $scale}]"
+# table
+# Names are written without the database's backslashes, as sign-off writes
+# them.
+set table [open $output/estimate.tsv w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach name $names {
+  set factor [expr {[dict exists $macro_mw [dict get $cell_of $name]] ? 1.0 : $scale}]
+  set power [lmap watts [dict get $power_of $name] {expr {$watts * $factor}}]
+  puts $table [join [list [string map {\\ {}} $name] [dict get $cell_of $name] {*}$power [tcl::mathop::+ {*}$power]] \t]
 }
 close $table
-set summary [open $output/power.rpt w]
-puts $summary "Power: $source"
-puts $summary [format "  cells %.1f mW (%.1f mW before scaling by %.3f), macros %.1f mW, total %.1f mW at TT" \
+
+puts "IR power: estimate, activity $activity on every net, scaled to $target_mw mW in all"
+puts [format "IR power: cells %.1f mW (%.1f mW before scaling by %.3f), macros %.1f mW, total %.1f mW at TT" \
   [expr {1e3 * $cell_watts * $scale}] [expr {1e3 * $cell_watts}] $scale [expr {1e3 * $macro_watts}] \
   [expr {1e3 * ($cell_watts * $scale + $macro_watts)}]]
 if {[llength $spread_drivers] > 0} {
@@ -146,8 +128,7 @@ if {[llength $spread_drivers] > 0} {
   if {[llength $spread_drivers] > 3} {
     append named " and [expr {[llength $spread_drivers] - 3}] more"
   }
-  puts $summary [format "  %.2f mW of switching spread from %d drivers over their loads: %s" \
+  puts [format "IR power: %.2f mW of switching spread from %d drivers over their loads: %s" \
     [expr {1e3 * $spread_watts * $scale}] [llength $spread_drivers] $named]
 }
-close $summary
-write_db $output/ir.odb
+puts "IR power: $output/estimate.tsv"

@@ -84,25 +84,25 @@ proc clock_domain {net} {
   return $domain
 }
 
-# A flop behind a clock gate sits on another branch of the tree than the
-# free-running flops of its domain.
-proc clock_gated {net} {
-  global gated_net
-  if {[info exists gated_net($net)]} {
-    return $gated_net($net)
+# The clock gate in front of a flop, or nothing for a free-running flop. Each
+# gate heads its own branch of the tree.
+proc clock_gate {net} {
+  global gate_of_net
+  if {[info exists gate_of_net($net)]} {
+    return $gate_of_net($net)
   }
-  set gated 0
+  set gate {}
   set driver [signal_driver $net]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
     if {[[$driver getMTerm] getName] eq "GCLK"} {
-      set gated 1
+      set gate [$inst getName]
     } elseif {[is_buffer $inst]} {
-      set gated [clock_gated [[single_input $inst] getNet]]
+      set gate [clock_gate [[single_input $inst] getNet]]
     }
   }
-  set gated_net($net) $gated
-  return $gated
+  set gate_of_net($net) $gate
+  return $gate
 }
 
 # scan flops and their domains
@@ -188,8 +188,8 @@ dict for {inst domain} $flops {
   if {[dict exists $second_of $inst]} {
     lappend members [dict get $second_of $inst]
   }
-  set gated [clock_gated [[$inst findITerm CLK] getNet]]
-  dict lappend units $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members $gated]
+  set gate [clock_gate [[$inst findITerm CLK] getNet]]
+  dict lappend units $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $members $gate]
 }
 
 # Order a group of units through x-bins in a serpentine, up one bin and down
@@ -250,10 +250,15 @@ proc split_even {units parts} {
 # leave no room for a run along the strip. Each clk chain therefore takes a
 # lane across the strip and comes back, so that both ends lie near the west
 # edge: out east through the free-running flops of the lane and back west
-# through the gated ones. The gated and free branches of the tree are
-# balanced only coarsely, and every hop between them is a hold risk, so a
-# chain crosses between them once. The lanes take the chains in the order
-# of their scan_in pins, north first.
+# through the gated ones. The lanes take the chains in the order of their
+# scan_in pins, north first.
+#
+# Hold on a hop between two branches of the tree pays the derates on all of
+# both branches below their common point, and on a trial tree most such hops
+# failed hold by up to 95 ps at FF. The gated flops of a lane are therefore
+# stitched one clock gate after the other, so that a chain changes branch
+# once for each gate it passes. The gates take turns in direction, ending
+# westward.
 set core_chains 15
 set lanes [lreverse [split_even [lsort -integer -index 1 [dict get $units clk]] $core_chains]]
 set pins {}
@@ -265,21 +270,45 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend pins [list $chain [[$term getBBox] yMin]]
 }
 set chains {}
+set branch_changes 0
 foreach pin [lsort -integer -decreasing -index 1 $pins] lane $lanes {
   if {[llength $lane] < 2} {
     error "scan stitch: chain [lindex $pin 0] gets fewer than two clk flops"
   }
-  set free [lsearch -all -inline -index 3 $lane 0]
-  set gated [lsearch -all -inline -index 3 $lane 1]
+  set free {}
+  set by_gate [dict create]
+  foreach unit $lane {
+    set gate [lindex $unit 3]
+    if {$gate eq {}} {
+      lappend free $unit
+    } else {
+      dict lappend by_gate $gate $unit
+    }
+  }
   set order {}
   if {[llength $free] > 0} {
     set order [serpentine $free east]
   }
-  if {[llength $gated] > 0} {
-    set order [concat $order [serpentine $gated west]]
+
+  # gates from east to west by their centre in this lane
+  set centres {}
+  dict for {gate group} $by_gate {
+    set sum 0
+    foreach unit $group {
+      incr sum [lindex $unit 0]
+    }
+    lappend centres [list $gate [expr {double($sum) / [llength $group]}]]
   }
+  set gates [lsort -real -decreasing -index 1 $centres]
+  set count [llength $gates]
+  for {set index 0} {$index < $count} {incr index} {
+    set direction [expr {($count - 1 - $index) % 2 == 0 ? "west" : "east"}]
+    set order [concat $order [serpentine [dict get $by_gate [lindex $gates $index 0]] $direction]]
+  }
+  incr branch_changes [expr {$count + ([llength $free] > 0 ? 1 : 0) - 1}]
   dict set chains [lindex $pin 0] [list clk $order]
 }
+puts "scan stitch: clk chains change clock branch $branch_changes times"
 
 # chain 15 holds the hclk flops, which stand together by the west edge
 if {[llength [dict get $units hclk]] == 0} {

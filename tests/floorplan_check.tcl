@@ -122,8 +122,8 @@ group pins {
     switch -regexp -- $name {
       {^rx_} { set wanted south }
       {^tx_} { set wanted north }
-      {^clk$} { set wanted south }
-      {^(ahb_|scan_|test_mode$|hclk$|rst_n$|hresetn$)} { set wanted west }
+      {^(clk|rst_n)$} { set wanted south }
+      {^(ahb_|scan_|test_mode$|hclk$|hresetn$)} { set wanted west }
       default { set wanted none }
     }
     lassign [pin_side $term] side centre layer
