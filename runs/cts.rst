@@ -1,0 +1,87 @@
+Clock tree and post-tree repair
+===============================
+
+Three runs of ``flow/cts.tcl`` on the placed design decided the scan order
+and the place of the ``rst_n`` pin. Figures are at SS for setup and FF for
+hold, with placement parasitics, as the stage reports them.
+
+Chains across clock branches
+----------------------------
+
+``cts-old-stitch`` ran the stage on a scratch copy of ``place-final`` with the
+earlier chain order, in which each chain went out east through the free
+flops of its lane and back west through the gated ones, in location order.
+Hold repair stopped at the buffer limit::
+
+    [INFO RSZ-0046] Found 16431 endpoints with hold violations.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+With the limit raised to 40% in the scratch copy, it added 17,452 hold
+buffers and still ended at -30.2 ps. A count on the tree before repair
+showed the cause. Of the 21,800 chain hops, 17,583 joined flops under
+different clock gates (or a gate and the free tree), and 15,874 of those
+failed hold at FF by up to 94.5 ps. Such a hop pays the 5% derates on both
+branches below their common point, about 450 ps of insertion each. Hops
+under one gate failed in 64 cases of 4,246.
+
+``flow/scan_stitch.tcl`` now takes the gated flops of a lane one clock gate
+after the other. The chains change branch 640 times in all, and each chain
+grew from about 2 mm to 5 to 8 mm of wire. In ``cts-gate-stitch`` the same
+placement gave 2,253 hold endpoints, and 6,187 buffers closed them
+(+0.8 ps).
+
+``cts-leaf-stitch`` tried to keep the short chains of the location order
+and still change branch rarely, by stitching after the tree, one leaf buffer
+after the other along each lane. It gave chains of 4.6 to 8.8 mm with 6,090
+leaf changes, of which 5,298 changed clock gate::
+
+    scan stitch: clk chains change leaf 6090 times and clock gate 5298 times
+
+The leaves of one gate are as spread out as the gate, because every entry
+of the hold buffer and the window is bit-sliced across the same columns, so
+any order that stays on one branch runs the lane once for each branch. The
+gate order was kept and this run was stopped before repair.
+
+Core reset from the west edge
+-----------------------------
+
+``cts-gate-stitch`` left 17 endpoints short of setup, all reached from
+``rst_n``, which then entered on the west edge::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_ingress/read_select[1]$_SDFFE_PN0P_
+                          366.0  849.8 v input external delay
+                                 1358.4   data arrival time
+                                 1297.0   data required time
+                                  -61.3   slack (VIOLATED)
+
+After the 366 ps budget, the reset's buffer chain had to cross the whole
+407 um strip. The pin now sits beside ``clk`` at mid-length of the south
+edge (``flow/floorplan.tcl``), so the tree reaches each end over half the
+strip. The plan and the integration notes give the new pin side.
+
+Results
+-------
+
+======================= ================ ================ ===============
+Run                     cts-old-stitch   cts-gate-stitch  cts-final
+======================= ================ ================ ===============
+Hold endpoints          16,431           2,253            2,285
+Hold buffers            17,452 (40%)     6,187            6,048
+Setup WNS (SS)          -57.6 ps         -61.3 ps         +9.0 ps
+Setup TNS               --               -708.3 ps        0
+Hold WNS (FF)           -30.2 ps         +0.8 ps          -9.8 ps
+Balance pads            1,337            1,380            2,444
+Area, utilization       19,858 um2, 59%  19,052 um2, 57%  19,161 um2, 57%
+Run time (8 threads)    16 min (4)       13.4 min         13.6 min
+======================= ================ ================ ===============
+
+The one hold miss left in ``cts-final`` is a window hop whose balance pad
+moved 5 um in detailed placement after repair. Routing repairs hold again.
+
+``tests/clock_skew.tcl`` on the ``cts-gate-stitch`` database, with placement
+parasitics, read a core-domain skew of 37.0 ps at SS, 29.7 at TT and 26.7 at
+FF (limit 80), with insertion delays of 436 to 473 ps at SS.
+
+Not yet checked: skew and hold on routed parasitics, which the routed runs
+give.
