@@ -198,3 +198,18 @@ check-floorplan:
 # shift through every chain of the stitched or final design
 scan-shift:
 	tests/scan_shift.sh $(or $(SHIFT_DB),build/tlr/final.odb) build/tlr/scan_chains.txt
+
+# hand-off views for chip integration, from the final database
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff handoff-faults
+handoff: finish
+	$(call stage,handoff,flow/handoff.tcl flow/corners.tcl constraints/tlr_func.sdc constraints/tlr_shift.sdc $(MACRO_LIBS) $(BUILD)/final.odb $(BUILD)/final.gds,$(HANDOFF)/tlr_FF.lib,\
+	    HANDOFF_DB=$(BUILD)/final.odb HANDOFF_OUT=$(HANDOFF) $(OPENROAD) flow/handoff.tcl)
+
+# the hand-off check must refuse each broken copy of the views
+handoff-faults:
+	tclsh tests/faults/handoff_views.tcl $(HANDOFF) $(FAULTS)/handoff
+	for fault in $(FAULTS)/handoff/*/; do \
+	    ! HANDOFF_STEP=check HANDOFF_OUT=$$fault $(OPENROAD) flow/handoff.tcl > $${fault%/}.log 2>&1 || exit 1; \
+	    grep -H -F -f $$fault/expected $${fault%/}.log; \
+	done

@@ -323,11 +323,21 @@ shift  1            1             ``clk`` and ``hclk`` at 10 ns
 ====== ============ ============= ==============================
 
 Scan is full. Synthesis maps the flops to DFFHQN, which we swap for SDFH
-before placement and stitch by location after it, in our own Tcl. The block
+before placement and stitch after it, in our own Tcl. The block
 has 16 chains. Chains 0 to 14 are on ``clk`` and balanced, and chain 15 is on
 ``hclk`` (about 150 flops). With about 18,100 flops in all (estimate), each
 core chain holds about 1,200, and a load takes 12 us at 100 MHz. A chain never
 mixes the two domains and never ends on a synchronizer's first stage.
+
+Each core chain takes a horizontal lane of the strip, out east through the
+lane's free-running flops and back west through its gated flops, so that
+both ends lie near the scan pins. The gated flops are taken one clock gate
+after the other. A hop between flops of two gates pays the on-chip
+variation derates on both branches of the tree below their common point,
+and in location order most hops failed hold at FF by up to 95 ps. Grouped by
+gate, the chains change branch about 640 times, at the cost of about 115 mm
+of scan wire, three times the location order's, because the entries of the
+hold buffer and the window are bit-sliced across the same columns.
 
 Clock gating uses ``tlr_clock_gate`` (ICG) on each hold buffer entry, each
 window sector, the tx register and beat 4's register. Its SE pin is tied to
