@@ -17,9 +17,15 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``ir-place-final``            placement  --          --        --      --       --    78,315     --
 ``bench-gaps``                RTL bench  --          --        --      --       --    --         --
 ``bench-final``               RTL bench  --          --        --      --       --    --         --
+``cts-old-stitch``            CTS        -57.6 ps    --        -30.2   n/r      n/r   --         19,858 (59% of the core)
+``cts-gate-stitch``           CTS        -61.3 ps    -708.3 ps +0.8    n/r      n/r   --         19,052 (57% of the core)
+``cts-final``                 CTS        +9.0 ps     0         -9.8    n/r      n/r   --         19,161 (57% of the core)
+``grt-probe``                 global rt. --          --        --      1,262    n/r   --         --
+``route-1``                   global rt. -446.5 ps   -67.1 ns  -134.9  0        n/r   --         --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
-n/r: not reached. Hold is not judged before the clock tree. The runs are
-described in synthesis.rst, placement.rst (``place-w6`` and
-``place-final``), ir_placement.rst, scan.rst,
-latency_gaps.rst and bench.rst.
+n/r: not reached. Hold is not judged before the clock tree. CTS figures use
+placement parasitics, ``route-1`` the global routes' before repair. The runs
+are described in synthesis.rst, placement.rst (``place-w6`` and
+``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
+cts.rst (the three CTS runs) and route.rst.

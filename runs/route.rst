@@ -1,0 +1,59 @@
+Global routing
+==============
+
+The first global routes ran on the database of ``cts-final``, with the signal
+layers M2 to M7 and the clock on M4 to M7.
+
+Congestion over the CRC trees
+-----------------------------
+
+With the layer adjustments of the first route script (0.5 on M2, 0.25 on M3
+to M7), the router was still running extra rounds after 30 minutes. A probe
+with three rounds and congestion allowed (``grt-probe``) showed where::
+
+    M2              512014        288085           56.27%             4 /  0 / 601
+    M4              864874        462486           53.47%             4 /  0 / 407
+    M6              578361        234551           40.55%             3 /  0 / 234
+    Total          4540779       1752418           38.59%            14 /  4 / 1262
+
+All 717 gcells over capacity lay between x 260 and 310 um, and the nets
+through them belong mostly to ``u_crc`` (7,698 mentions in the report), then
+``u_xbar`` and ``u_window``. The CRC trees gather bits from every column of
+the strip, and their XOR cells sit packed at the placement density, so their
+horizontal wires crowd M2, M4 and M6 over a 50 um stretch. The vertical
+layers and M6 and M7 have room over the rest of the block. With 0.15 on M4
+to M7, ten rounds left 7 overflows, and the route stage's 50 rounds reached
+none (``route-1``)::
+
+    M2              512015        303293           59.24%             0 /  0 /  0
+    M4              964956        502437           52.07%             0 /  0 /  0
+    Total          4912686       1773658           36.10%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1251177 um
+
+Timing on the global routes
+---------------------------
+
+On the parasitics of the global routes, before repair, ``route-1`` read
+-446.5 ps of setup slack at SS and -134.9 ps of hold at FF, against +9.0 and
+-9.8 ps on placement parasitics after the tree. Setup repair took the worst
+path, from ``u_egress/tx_body`` into ``u_crc/remainder``, from -214 ps to
+-40 ps in its first 1,665 moves; hold repair then began at -135 ps with
+50 ns of negative slack in all.
+
+The hold misses come from the clock. The egress register's gated tree has a
+level that runs through the congested stretch, and the router took it round
+the CRC area instead of across: the net ``clknet_3_4_0_u_egress/data_clk``,
+whose driver and twelve leaf buffers lie within 55 by 11 um, has guides
+down to y = 8 um and about 380 um of wire, mostly on M4 and M5. Its far
+leaves then arrive 110 ps late at FF, and a scan hop from a flop on an
+earlier leaf misses hold by 116 ps::
+
+    12   48.6   10.3   17.6  300.5 ^ clkbuf_3_4_0_u_egress/data_clk/Y (BUFx12_ASAP7_75t_L)
+    12    8.8   19.4  129.8  430.3 ^ clkbuf_leaf_78_u_egress/data_clk/Y (BUFx8_ASAP7_75t_L)
+                            -116.5   slack (VIOLATED)
+
+So the setup misses into the CRC and the hold misses on its neighbours share
+one cause: the density of the CRC cells. The next placement spreads them
+(routability-driven global placement, which inflates cells where the
+estimated routing demand exceeds supply); the first pass goes on with the
+present placement.
