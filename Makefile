@@ -162,9 +162,10 @@ own-faults:
 power_sources: pdn
 	SOURCES_INPUT=$(BUILD)/pdn.odb $(OPENROAD) flow/power_sources.tcl
 
-# layout picture of the placed block, coloured by unit
-picture: place
-	PICTURE_DB=$(BUILD)/place.odb PICTURE_CSV=$(BUILD)/boxes.csv $(OPENROAD) flow/layout_dump.tcl
+# layout picture of the final block (or PICTURE_DB), coloured by unit
+PICTURE_DB ?= $(BUILD)/final.odb
+picture:
+	PICTURE_DB=$(PICTURE_DB) PICTURE_CSV=$(BUILD)/boxes.csv $(OPENROAD) flow/layout_dump.tcl
 	python3 flow/layout_picture.py $(BUILD)/boxes.csv doc/images/layout.png
 
 # global and detailed routing

@@ -53,7 +53,27 @@ earlier leaf misses hold by 116 ps::
                             -116.5   slack (VIOLATED)
 
 So the setup misses into the CRC and the hold misses on its neighbours share
-one cause: the density of the CRC cells. The next placement spreads them
-(routability-driven global placement, which inflates cells where the
-estimated routing demand exceeds supply); the first pass goes on with the
-present placement.
+one cause: the density of the CRC cells.
+
+Routability-driven global placement
+-----------------------------------
+
+``place-routability`` repeated placement, the stitch and the tree with
+``global_placement -routability_driven`` on a scratch checkout. Its own
+estimate saw little to do (411 tiles over, a weighted congestion of 1.022
+against a target of 1.01) and inflated only 16 um2 of cells, but the
+placement it settled on routed far better. The same global route, without
+pin access, with congestion allowed and before repair, read:
+
+=========================== ============== ===================
+Run                         ``cts-final``  ``place-routability``
+=========================== ============== ===================
+Setup WNS at SS             -397.1 ps      -202.5 ps
+Hold WNS at FF              -116.5 ps      -32.6 ps
+Setup WNS after the tree    +9.0 ps        +7.4 ps
+Hold buffers in the tree    6,048          5,726
+Placement WNS (ideal)       +0.9 ps        -3.2 ps
+=========================== ============== ===================
+
+The first pass to GDS goes on with the committed placement; the second uses
+the routability-driven mode.

@@ -41,7 +41,9 @@ fi
 bash tests/scan_shift.sh build/tlr/final.odb build/tlr/scan_chains.txt > build/signoff_run/scan_shift.log 2>&1 &
 shift_job=$!
 
-step signoff signoff_step signoff/tlr.toml -j $threads
+# The run's main figures go to runs/signoff.csv, which the record check of
+# the next run compares with.
+step signoff signoff_step signoff/tlr.toml -j $threads --record
 step xcheck bash tests/xcheck.sh
 step clock_skew openroad -no_init -no_splash -exit tests/clock_skew.tcl
 step slvt_share make slvt-share

@@ -65,9 +65,13 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the flow through global placement, `signoff run --early` on it, and the floorplan check |
+| `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tlr.toml` and our own scripts (four-state simulation, clock skew, scan shift through every chain, SLVT share, utilization, macro power, the IR record and the checks' bad inputs); hours |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/tlr/` |
-| `make scan_stitch`, `make ir`, `make picture` | scan chains, the IR analysis with its map, the layout picture |
-| `make cts`, `make route`, `make finish` | clock tree, routing, fill and GDS (not yet run on this design) |
+| `make scan_stitch`, `make cts`, `make route`, `make finish` | scan chains, clock tree with post-tree repair, global and detailed routing, fill with the final database and GDS |
+| `make handoff` | the views for integration from the final database: GDS, LEF, netlists, SPEF, SDC by mode and Liberty by corner, each read back |
+| `make ir`, `make picture` | the IR drop at 1.25 times the power-virus power with its map (after sign-off's power check), the layout picture |
+| `make clock-skew`, `make slvt-share`, `make utilization`, `make macro-power`, `make scan-shift` | our own checks on the final database, one at a time |
+| `make own-faults`, `make handoff-faults` | each of our own checks run on its bad input, where it must fail |
 
 A stage runs again only when the content of one of its inputs changes.
 
