@@ -534,7 +534,28 @@ probably be the shallowest depth, with the block somewhat above 50,000.
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. It will be declared in this document
-and in the README, together with the run whose measured area fixes the
-outline at 46% utilization and the chosen ``WINDOW_SECTORS``. From freeze on,
-the outline joins the specification's limits.
+The RTL is frozen at ``WINDOW_SECTORS`` = 6 and ``HOLD_BEATS`` = 12. From
+now on an RTL change needs a reason from a report, a review finding or a
+failing test, and the reason goes into the commit and the run record.
+
+The outline is frozen with it. The first design routed to the end of global
+route (run ``route-2``, the routability-driven placement) holds 19,136.3 um²
+of cells, taps and macros, against 15,361 um² synthesized. At 46% and 5:1
+that gives:
+
+=============== ==================== ===============
+Outline         Width x height (um)  Area (um²)
+=============== ==================== ===============
+core            458.568 x 90.720     41,601.3
+die             462.888 x 95.040     43,992.9
+=============== ==================== ===============
+
+The core-to-die margin stays 2.16 um on each side. The bumps sit in ten
+columns at x = 15.444 + 48k um (k = 0 to 9) and two rows at y = 23.52 and
+71.52 um, measured from the die's lower left corner, with VDD at the
+south-west bump and the supplies alternating in a checkerboard. That makes
+ten VDD and ten VSS bumps, each over a 16 um group of M9 straps.
+
+The first pass to GDS ran on the earlier outline (core 406.944 x 82.080 um,
+46% of the synthesized area), at 57% utilization once routed. The next pass
+uses the frozen outline, which ``tests/floorplan_check.tcl`` holds in CI.

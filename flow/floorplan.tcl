@@ -43,11 +43,14 @@ if {[llength $route_banks] != 8 || [llength $partition_tables] != 2} {
 }
 
 # outline
-# The core is a 5:1 strip at 46% utilization of the synthesized cells and
-# the macros. Its height is a whole number of 2.16 um steps, the common
-# multiple of the row height (0.27) and the M4 pitch (0.048), so that rows
-# and macro pins fall on the grid, and so is the margin to the die edge.
-set core_area [expr {($cell_area + $macro_area) / 0.46}]
+# The outline is frozen. The core is a 5:1 strip at 46% utilization of the
+# first routed design's cells, taps and macros (19,136.3 um2 in run
+# route-2), which adds the scan swap, the clock tree and the repairs to the
+# synthesized area. Its height is a whole number of 2.16 um steps, the
+# common multiple of the row height (0.27) and the M4 pitch (0.048), so that
+# rows and macro pins fall on the grid, and so is the margin to the die edge.
+set frozen_area 19136.3
+set core_area [expr {$frozen_area / 0.46}]
 set step 2.16
 set height [expr {round(sqrt($core_area / 5.0) / $step) * $step}]
 set width [expr {ceil($core_area / $height / 0.108) * 0.108}]

@@ -87,10 +87,13 @@ proc check_supplies {} {
 check_supplies
 
 # global placement
-# Plain wirelength-driven at a bin density above the core utilization, so
-# that the bit columns spread along the strip. The timing-driven mode runs
-# repair_design inside, which stalls on the unbuffered scan enable.
-global_placement -density 0.60
+# Wirelength-driven at a bin density above the core utilization, so that the
+# bit columns spread along the strip. The timing-driven mode runs
+# repair_design inside, which stalls on the unbuffered scan enable. In plain
+# mode the CRC trees packed so tightly that the global route went round them,
+# clock nets included, and missed setup by 397 ps and hold by 117 ps. The
+# routability-driven mode left them room: -203 and -33 ps on the same route.
+global_placement -density 0.60 -routability_driven
 write_db build/tlr/global_place.odb
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     exit

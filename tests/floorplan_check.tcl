@@ -56,12 +56,13 @@ proc physical_only {master} {
 }
 
 # outline
-# Utilization is taken on the synthesized netlist as the floorplan placed
-# it, before the scan swap, taps and repair. The core height moves in steps
-# of whole rows on the pin pitch, which at this size is about 2.6% of the
-# aspect, so the aspect is held to 3%.
-set utilization_target 46.0
-set utilization_tolerance 1.0
+# The outline is frozen at 46% of the first routed design's area. The
+# synthesized netlist, before the scan swap, taps, tree and repair, must
+# leave that room, so its utilization of the core stays at or below 46%.
+# The core height moves in steps of whole rows on the pin pitch, which at
+# this size is about 2.4% of the aspect, so the aspect is held to 3%.
+set frozen_core {458.568 90.720}
+set utilization_limit 46.0
 set aspect_target 5.0
 set aspect_tolerance 0.15
 group outline {
@@ -84,8 +85,11 @@ group outline {
     }
   }
   set utilization [expr {100.0 * $area / ([um [$planned_core dx]] * [um [$planned_core dy]])}]
-  item utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% of the core as synthesized (target %.0f%% +/- %.0f)" $utilization $utilization_target $utilization_tolerance]
+  item utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% of the core as synthesized (at most %.0f%%)" $utilization $utilization_limit]
+  lassign $frozen_core frozen_width frozen_height
+  item "frozen outline" [expr {abs([um [$core dx]] - $frozen_width) < 0.001 && abs([um [$core dy]] - $frozen_height) < 0.001}] \
+    [format "core %.3f x %.3f um (frozen %.3f x %.3f)" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
 }
 
 # pins
