@@ -135,7 +135,7 @@ while {[llength $loads] > 24} {
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
         set name "scan_en_tree_${level}_[llength $drivers]"
         set inst [odb::dbInst_create $block $buffer $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         foreach load $group {
             set iterm [lindex $load 2]
             $iterm disconnect
