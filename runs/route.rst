@@ -77,3 +77,59 @@ Placement WNS (ideal)       +0.9 ps        -3.2 ps
 
 The first pass to GDS goes on with the committed placement; the second uses
 the routability-driven mode.
+
+Routing of the first pass
+-------------------------
+
+``route-1`` routed the committed placement (commit 5f2e9f8). Global routing
+took 50 rounds to reach zero overflow, and repair at global route then spent
+its time in hold repair: after an hour it was still working through 3,952
+endpoints. It was stopped twice, once by mistake and once to give its cores
+to ``route-2``, and never reached detailed routing.
+
+``route-2`` is the routability-driven placement of ``place-routability``
+carried on through the route stage (commit 1669982 with two local changes:
+``-routability_driven`` in ``flow/place.tcl``, which was committed later, and
+six threads in ``flow/route.tcl``, with ``NUM_CORES`` = 6). Global routing
+reached zero overflow on 1,203 mm of wire::
+
+    M2              511999        297528           58.11%             0 /  0 /  0
+    M4              964956        484107           50.17%             0 /  0 /  0
+    M6              660633        210189           31.82%             0 /  0 /  0
+    Total          4912670       1724108           35.10%             0 /  0 /  0
+
+================================ ============= =============
+Global route parasitics          before repair after repair
+================================ ============= =============
+Setup WNS at SS                  -155.2 ps     -102.2 ps
+Setup TNS                        -22.7 ns      -1.88 ns
+Hold WNS at FF                   -39.9 ps      -19.6 ps
+Hold TNS                         --            -92 ps
+================================ ============= =============
+
+Repair added 443 buffers for slew and capacitance, 27 for setup and 2,136
+for hold (4,020 endpoints), and resized 221 cells. The design then holds
+90,684 cells, 4,360 taps and 10 macros, 19,136.3 um² in all, 57.3% of the
+pre-freeze core, and SLVT is 7.9% of the cells (``tests/slvt_share.tcl``).
+
+The worst setup path left is a clock gating check. The window's entry gates
+sit near the root of the tree, so their clock arrives about 210 ps before
+that of the registers that compute the enable, and the enable logic has a
+weak cell driving a long net::
+
+    Endpoint: u_window/g_entry[0].u_gate/u_icg (rising clock gating-check end-point clocked by clk)
+     7   54.6  310.5   91.1  721.5 ^ u_window/_5980_/Y (OA21x2_ASAP7_75t_SL)
+    10    9.3   83.0  294.9 1016.3 ^ u_window/_5981_/Y (BUFx2_ASAP7_75t_R)
+                            -102.2   slack (VIOLATED)
+
+Detailed routing of ``route-2`` started at 05:14. Its first pass reached 60%
+after 42 minutes with 22,220 violations open and 31 GB of memory; the run
+was still going when this record was written.
+
+The netlist written from the database could not be read by Icarus: the scan
+enable tree of placement named each buffer and its output net alike (1,092
+times). ``flow/place.tcl`` now names the nets apart, and ``route-2``, placed
+before that fix, gets its nets renamed at its finish stage. With the names
+fixed on a copy of the global-route database, ``tests/scan_shift.sh`` loaded
+and unloaded every chain: ``scan-shift: 16 passed, 0 failed`` (1,451 or
+1,452 flops in each core chain, 106 in the fabric chain).

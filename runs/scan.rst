@@ -24,7 +24,18 @@ to 15.
 flop skipped in chain 3 (``tests/faults/scan_chain_skip.tcl``) the shift
 simulation reported ``15 passed, 1 failed``.
 
-Not yet done: the shift simulation on a routed or final netlist. Hold repair
-after the clock tree stopped with RSZ-0060 after 16,558 buffers in a trial
-run, most of them on scan paths and on ``scan_en``, which is constant in both
-sign-off modes; the clock tree work takes this up.
+Hold repair after the clock tree then stopped with RSZ-0060 in a trial run,
+because most chain hops joined flops under different clock gates. The chains
+now take the gated flops of a lane one gate after another (cts.rst), which
+cut those hops from 17,583 to 640 and made the chains 5 to 8 mm long.
+
+On the netlist of ``route-2`` after global routing and repair, with the scan
+enable nets renamed as described in route.rst, ``tests/scan_shift.sh`` passed
+all 16 chains in Icarus::
+
+    scan-shift: chain  0  listed  1451  measured  1451  inverting      errors 0  PASS
+    scan-shift: chain 15  listed   106  measured   106  non-inverting  errors 0  PASS
+    scan-shift: 16 passed, 0 failed
+
+Detailed routing changes no connection, so the final netlist of that run
+holds the same chains. The simulation has not yet run on a final database.

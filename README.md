@@ -12,49 +12,66 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Placed block, coloured by unit](doc/images/layout.png)
 
-The picture is the placed block of run `place-final` (`make picture`, drawn by
-`flow/layout_dump.tcl` and `flow/layout_picture.py`). The route banks stand
+The picture is the placed block of run `place-final` (drawn by
+`flow/layout_dump.tcl` and `flow/layout_picture.py`; `make picture` draws the
+final database). The route banks stand
 against the north edge at the west end, the ingress register and hold buffer
 (blue) run along the south edge where the rx pins are, and the window,
 crossbar and CRC lie along the north edge under the tx pins.
 
-**Status: not signed off.** The flow runs through placement and scan
-stitching. Clock tree, routing, GDS and a whole `signoff run` have not been
-run on the real design yet, and RTL freeze is not declared.
+**Status: not signed off.** The first pass has run through global routing
+and repair (run `route-2`); detailed routing, the GDS and a whole
+`signoff run` on it had not finished when this was written, and `make
+signoff` has not run to its end from a clean checkout. The open misses are
+listed in `signoff/pending` and below.
+
+**RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
+here on an RTL change needs a reason from a report, a review finding or a
+failing test. The outline is frozen with it, at 46% of the first routed area
+and 5:1: core 458.568 x 90.720 um, die 462.888 x 95.040 um (43,993 um²), ten
+bump columns (doc/plan.rst, section RTL freeze). The runs below used the
+earlier outline, core 406.944 x 82.080 um.
+
+The block is one level (`tlr`), implemented flat, so its flat timing is the
+level's own timing and there is no separate flat-timing step.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | placed, ideal clocks: worst slack -13.2 ps (one endpoint, the reset tree) | `place-final` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | global-route parasitics after repair: worst slack -102.2 ps, TNS -1.88 ns (clock gating check of a window entry) | `route-2` |
+| Hold at FF | met | global-route parasitics after repair: -19.6 ps, TNS -92 ps | `route-2` |
 | Fabric clock | 2.5 ns | placed: +1,019.5 ps | `place-final` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 78,305 placed (window depth 6) | `place-final` |
-| Utilization at the outline | 46% | core 406.94 x 82.08 um from 46% of synthesized area; 53% placed | `place-final` |
-| SLVT share | at most 28% of cells | 7.8% | `place-final` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement) | `ir-place-final` |
-| Core clock skew | 80 ps | not measured (no clock tree yet) | |
-| Hold at FF | met | not measured (no clock tree yet) | |
+| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 90,684 after global-route repair (window depth 6) | `route-2` |
+| Utilization at the outline | 46% | 57.3% of the pre-freeze core after global-route repair; the frozen outline gives 46% | `route-2` |
+| SLVT share | at most 28% of cells | 7.9% | `route-2` |
+| Core clock skew | 80 ps | 37.0 ps at SS, 29.7 at TT, 26.7 at FF, placement parasitics (estimate) | `cts-gate-stitch` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement, activity estimated) | `ir-place-final` |
+| Scan | full scan, 16 chains | 16 of 16 chains shift through the routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
-Every figure comes from a run recorded in [runs/](runs/README.rst). The IR
-figures rest on an activity estimate and on the typical-only SRAM models, so
-they are estimates. Runs `place-final` and `ir-place-final` used the scripts and RTL of
-commit 01ecff5. `make ci` took 23 and 29 minutes in two clean-clone runs (the
-last: function checks 4.4, simulations 4.7, flow to global placement 10.4,
-early run 2.7, floorplan check 0.5), which is over the 20 minutes aimed at.
+Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
+paths through the SRAMs rest on their typical-only models, and the IR figures
+also on an activity estimate, so they are estimates. `make ci` took 23 and 29
+minutes in two clean-clone runs, which is over the 20 minutes aimed at.
 
 ## What is open
 
-- Clock tree, routing, GDS, DRC and LVS on the real design (the scripts exist
-  and have run on a small test block only).
-- The whole `signoff run signoff/tlr.toml` in both modes and `make signoff`.
-- IR on the power-virus activity from the bench, the hot-spot fixes and the
-  before-and-after record.
-- Size: the block is about 50% over the planned 50,000 instances. The
+- Detailed routing, GDS, DRC and LVS on the real design, the whole `signoff
+  run signoff/tlr.toml` in both modes at both corners, and one `make signoff`
+  from a clean checkout to its end. The first clean-checkout attempt reached
+  the route stage's hold repair (runs/route.rst).
+- Setup: clock gating checks on the window and egress gates, whose clock
+  arrives about 210 ps before that of the registers that compute the enable,
+  and the CRC paths. Hold after routing.
+- IR on the power-virus activity from sign-off's power check, the hot-spot
+  fixes and the before-and-after record.
+- Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
+- The hand-off views (`make handoff`) have run only on a small test block.
 
 ## Using the repository
 
