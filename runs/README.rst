@@ -23,6 +23,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``grt-probe``                 global rt. --          --        --      1,262    n/r   --         --
 ``route-1``                   global rt. -446.5 ps   -67.1 ns  -134.9  0        n/r   --         --
 ``place-routability``         global rt. -202.5 ps   --        -32.6   n/r      n/r   --         --
+``cts-frozen``                CTS        +3.5 ps     0         -0.0    n/r      n/r   --         18,900 (45% of the core)
 ``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r   90,684     19,136 (57% of the core)
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 

@@ -85,3 +85,26 @@ FF (limit 80), with insertion delays of 436 to 473 ps at SS.
 
 Not yet checked: skew and hold on routed parasitics, which the routed runs
 give.
+
+Frozen outline
+--------------
+
+``cts-frozen`` ran placement, the stitch and the tree at commit 9dd4b31, with
+the frozen outline (core 458.568 x 90.720 um) and routability-driven global
+placement, on six threads. Global placement's own estimate saw 144 tiles
+over capacity (total overflow 8.4), against 411 (28.8) on the old outline.
+Placement closed at -1.4 ps with ideal clocks, at 42.7% of the core and 7.2%
+SLVT. The tree needed 592 balance pads instead of 2,444, and its late
+arrival at SS spread from 434.2 to 465.3 ps. After repair:
+
+======================= ================
+Run                     cts-frozen
+======================= ================
+Hold endpoints          1,640
+Hold buffers            5,238
+Setup WNS (SS)          +3.5 ps
+Setup TNS               0
+Hold WNS (FF)           -0.0 ps
+Area, utilization       18,900 um2, 45%
+Run time (6 threads)    12.7 min
+======================= ================
