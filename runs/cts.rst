@@ -108,3 +108,8 @@ Hold WNS (FF)           -0.0 ps
 Area, utilization       18,900 um2, 45%
 Run time (6 threads)    12.7 min
 ======================= ================
+
+``tests/clock_skew.tcl`` on the ``cts-frozen`` database, with placement
+parasitics, read 41.6 ps at SS, 36.4 at TT and 34.2 at FF, with insertion
+delays of 393 to 435 ps at SS. The latest sink at every corner is an SRAM
+clock pin (``u_lookup_b/g_bank[0]``).

@@ -47,7 +47,7 @@ level's own timing and there is no separate flat-timing step.
 | Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 90,684 after global-route repair (window depth 6) | `route-2` |
 | Utilization at the outline | 46% | 57.3% of the pre-freeze core after global-route repair; the frozen outline gives 46% | `route-2` |
 | SLVT share | at most 28% of cells | 7.9% | `route-2` |
-| Core clock skew | 80 ps | 37.0 ps at SS, 29.7 at TT, 26.7 at FF, placement parasitics (estimate) | `cts-gate-stitch` |
+| Core clock skew | 80 ps | 41.6 ps at SS, 36.4 at TT, 34.2 at FF, placement parasitics, frozen outline (estimate) | `cts-frozen` |
 | Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement, activity estimated) | `ir-place-final` |
 | Scan | full scan, 16 chains | 16 of 16 chains shift through the routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
