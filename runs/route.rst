@@ -133,3 +133,15 @@ before that fix, gets its nets renamed at its finish stage. With the names
 fixed on a copy of the global-route database, ``tests/scan_shift.sh`` loaded
 and unloaded every chain: ``scan-shift: 16 passed, 0 failed`` (1,451 or
 1,452 flops in each core chain, 106 in the fabric chain).
+
+Global route on the frozen outline
+----------------------------------
+
+``grt-frozen`` routed the database of ``cts-frozen`` globally in the same way
+as ``place-routability`` (no pin access, congestion allowed, no repair). It
+read -116.3 ps of setup at SS, on a crossbar path
+(``u_xbar/control[30]`` to ``u_egress/tx_body[619]``), and -51.2 ps of hold
+at FF, from ``u_rewrite/rw_data`` into the window's gated entries. The CRC
+paths no longer lead. The same probe on the old outline read -202.5 and
+-32.6 ps, so the frozen outline helps setup, and hold between the free and
+the gated branches of the tree is the larger task there.
