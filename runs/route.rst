@@ -122,9 +122,21 @@ weak cell driving a long net::
     10    9.3   83.0  294.9 1016.3 ^ u_window/_5981_/Y (BUFx2_ASAP7_75t_R)
                             -102.2   slack (VIOLATED)
 
-Detailed routing of ``route-2`` started at 05:14. Its first pass reached 60%
-after 42 minutes with 22,220 violations open and 31 GB of memory; the run
-was still going when this record was written.
+Detailed routing of ``route-2`` started at 05:14 on six threads. Its first
+pass took 99 minutes and 38.5 GB at its peak, and left 47,878 violations on
+1,020 mm of wire, most of them on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing      825   1120      0   2247      0   1622      0    154
+    Short                0   3350    191   1349     56   2075     40    205
+    eolKeepOut           0  11559      0   1956      0   2737      0    213
+    [INFO DRT-0199]   Number of violations = 47878.
+
+The second pass began at 07:05, and the run could not finish within the
+working session, so ``route-2`` has no final database, DRC or LVS count.
+At this rate the detailed router needs more than the two hours that the
+old outline's 57% utilization gives it; the frozen outline is at 45% after
+the tree.
 
 The netlist written from the database could not be read by Icarus: the scan
 enable tree of placement named each buffer and its output net alike (1,092
