@@ -132,11 +132,10 @@ pass took 99 minutes and 38.5 GB at its peak, and left 47,878 violations on
     eolKeepOut           0  11559      0   1956      0   2737      0    213
     [INFO DRT-0199]   Number of violations = 47878.
 
-The second pass began at 07:05, and the run could not finish within the
-working session, so ``route-2`` has no final database, DRC or LVS count.
-At this rate the detailed router needs more than the two hours that the
-old outline's 57% utilization gives it; the frozen outline is at 45% after
-the tree.
+The second pass began at 07:05. No later pass is recorded, so ``route-2``
+has no final database and no DRC or LVS count. At 57% utilization of the old
+outline the detailed router needs well over two hours on six threads; the
+frozen outline is at 45% after the tree.
 
 The netlist written from the database could not be read by Icarus: the scan
 enable tree of placement named each buffer and its output net alike (1,092
