@@ -19,11 +19,11 @@ against the north edge at the west end, the ingress register and hold buffer
 (blue) run along the south edge where the rx pins are, and the window,
 crossbar and CRC lie along the north edge under the tx pins.
 
-**Status: not signed off.** The first pass has run through global routing
-and repair (run `route-2`); detailed routing, the GDS and a whole
-`signoff run` on it had not finished when this was written, and `make
-signoff` has not run to its end from a clean checkout. The open misses are
-listed in `signoff/pending` and below.
+**Status: not signed off.** The first pass has run through global routing,
+repair and one pass of detailed routing (run `route-2`, 47,878 violations
+left). It has no GDS, no whole `signoff run`, and `make signoff` has not run
+to its end from a clean checkout. The open misses are listed in
+`signoff/pending` and below.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
