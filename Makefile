@@ -104,7 +104,7 @@ clean:
 ci:
 	bash tests/ci.sh
 
-.PHONY: power_sources picture route finish clock-skew
+.PHONY: power_sources picture grt route finish clock-skew
 
 # the project's own sign-off scripts on the final database, and the power
 # table of sign-off's power check (written by make signoff, or by power-run)
@@ -168,9 +168,14 @@ picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_CSV=$(BUILD)/boxes.csv $(OPENROAD) flow/layout_dump.tcl
 	python3 flow/layout_picture.py $(BUILD)/boxes.csv doc/images/layout.png
 
-# global and detailed routing
-route: cts
-	$(call stage,route,flow/route.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/route.odb,\
+# global routing with repair on its parasitics
+grt: cts
+	$(call stage,grt,flow/grt.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/global_route.odb,\
+	    $(OPENROAD) flow/grt.tcl)
+
+# detailed routing
+route: grt
+	$(call stage,route,flow/route.tcl $(BUILD)/global_route.odb,$(BUILD)/route.odb,\
 	    $(OPENROAD) flow/route.tcl)
 
 # filler, final database, DEF and GDS
