@@ -49,11 +49,18 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
 # repair at SS and FF
-# Cells that repair adds or moves are placed legally again and their nets
-# rerouted before detailed routing.
-global_route -start_incremental
+# Repair runs on the global-route parasitics, with the nets that it adds
+# estimated from placement. Only the legalization after each repair is
+# inside incremental routing, which reroutes the nets it touched: with
+# repair itself inside, every change was rerouted at once, and hold repair
+# took about 25 minutes for 4,000 endpoints.
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/tlr/congestion_repair_design.rpt
+estimate_parasitics -global_routing
 repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair.rpt
 check_placement -verbose
