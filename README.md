@@ -54,10 +54,11 @@ level's own timing and there is no separate flat-timing step.
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
-also on an activity estimate, so they are estimates. `make ci` took 27 minutes in
-the last clean-clone run with an empty HOME (commit bd22722: function checks
-4.3, simulations 4.9, flow to global placement 13.8, early run 3.4,
-floorplan check 0.5), which is over the 20 minutes aimed at.
+also on an activity estimate, so they are estimates. `make ci` took 20.7 minutes in
+the last clean-clone run with an empty HOME (commit 93ddaff, beside a flow
+run on 8 threads), with the function checks and the simulations running beside
+the flow to global placement (16.3 minutes), the early run (3.7) and the
+floorplan check (0.7).
 
 ## What is open
 
