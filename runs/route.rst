@@ -156,3 +156,37 @@ at FF, from ``u_rewrite/rw_data`` into the window's gated entries. The CRC
 paths no longer lead. The same probe on the old outline read -202.5 and
 -32.6 ps, so the frozen outline helps setup, and hold between the free and
 the gated branches of the tree is the larger task there.
+
+Routing of the frozen outline
+-----------------------------
+
+``route-3`` is the clean-checkout ``make signoff`` run of commit 93ddaff,
+on eight threads. Synthesis, placement and the tree repeated ``cts-frozen``
+exactly (placement -1.4 ps with ideal clocks, 5,238 hold buffers, +3.5 ps
+after the tree). Global routing now runs in a stage of its own, and repair
+no longer sits inside incremental routing: only the legalization after each
+repair does. The stage took 47 minutes in all, of which repair about 20,
+where ``route-1`` had spent over an hour in hold repair alone.
+
+Global routing reached zero overflow on 1,187 mm of wire, with M2 the
+busiest layer::
+
+    M2              666018        313129           47.02%             0 /  0 /  0
+    M3             1408283        493622           35.05%             0 /  0 /  0
+    M4             1215447        504355           41.50%             0 /  0 /  0
+    Total          6178023       1706475           27.62%             0 /  0 /  0
+
+================================ ============= =============
+Global route parasitics          before repair after repair
+================================ ============= =============
+Setup WNS at SS                  -96.5 ps      +5.0 ps
+Setup TNS                        -4.94 ns      0
+Hold WNS at FF                   -59.5 ps      +4.4 ps
+Hold TNS                         --            0
+================================ ============= =============
+
+Repair added 324 buffers for slew (186 nets), 8 for setup and 469 for hold
+(479 endpoints), and resized 99 cells. The closest setup path is again the
+clock gating check of a window entry gate (``u_rewrite/rw_keep[0]`` into
+``u_window/g_entry[2].u_gate/u_icg``), now met by 5.0 ps, and the closest
+hold path an rx input into the ingress register.
