@@ -190,3 +190,32 @@ Repair added 324 buffers for slew (186 nets), 8 for setup and 469 for hold
 clock gating check of a window entry gate (``u_rewrite/rw_keep[0]`` into
 ``u_window/g_entry[2].u_gate/u_icg``), now met by 5.0 ps, and the closest
 hold path an rx input into the ingress register.
+
+Timing ECO after detailed routing
+---------------------------------
+
+``flow/eco.tcl`` is a timing ECO on the routed database: it extracts the
+input in a separate session (``flow/extract.tcl``, because extraction
+rewrites the wires and drops the router's patches), repairs on the SPEF,
+legalizes only the new and resized cells, routes again and extracts the
+result. It is not part of the flow yet, because its detailed route is a full
+one. On the small test block (20,957 nets, 4 threads) we found:
+
+- ``detailed_route`` run again on an unchanged routed database kept every
+  net's geometry but took 39.7 minutes, as long as the first routing, and
+  reported 59 violations on a database that had none.
+- With the wires of untouched nets kept, the ECO's routing stopped after
+  46 minutes with ``DRT-1231 Pin g_hold[0].entry[342]$_DFF_P_/SI does not
+  have access point``, on a flop that the ECO had not touched. The script
+  therefore removes every signal wire and routes from the saved guides.
+- With the core clock's uncertainty raised (``tests/cases/eco_tight_clock.sdc``)
+  the input read -20.4 ps of setup (11 endpoints) and -10.0 ps of hold (882
+  endpoints). Repair's own estimate after 3 minutes was +11.0 and +5.0 ps.
+  The routing after it was stopped in its second pass to free memory for
+  ``route-3``, so no extracted figure after the ECO exists.
+- On the database of ``tests/faults/eco_unrouted_net.tcl`` (the wires of the
+  ``tx_valid`` net removed) the stage stopped with ``eco: unrouted nets``.
+
+On the full block an ECO therefore costs a whole detailed route, about two
+and a half hours on eight threads, so closure at this size rests on repair
+at global route.
