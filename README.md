@@ -87,7 +87,7 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the flow through global placement, `signoff run --early` on it, and the floorplan check |
 | `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tlr.toml` and our own scripts (four-state simulation, clock skew, scan shift through every chain, SLVT share, utilization, macro power, the IR record and the checks' bad inputs); hours |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/tlr/` |
-| `make scan_stitch`, `make cts`, `make route`, `make finish` | scan chains, clock tree with post-tree repair, global and detailed routing, fill with the final database and GDS |
+| `make scan_stitch`, `make cts`, `make grt`, `make route`, `make finish` | scan chains, clock tree with post-tree repair, global routing with repair, detailed routing, fill with the final database and GDS |
 | `make handoff` | the views for integration from the final database: GDS, LEF, netlists, SPEF, SDC by mode and Liberty by corner, each read back |
 | `make ir`, `make picture` | the IR drop at 1.25 times the power-virus power with its map (after sign-off's power check), the layout picture |
 | `make clock-skew`, `make slvt-share`, `make utilization`, `make macro-power`, `make scan-shift` | our own checks on the final database, one at a time |
