@@ -26,11 +26,12 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``cts-frozen``                CTS        +3.5 ps     0         -0.0    n/r      n/r   --         18,900 (45% of the core)
 ``grt-frozen``                global rt. -116.3 ps   --        -51.2   n/r      n/r   --         --
 ``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r   90,684     19,136 (57% of the core)
+``route-3``                   global rt. +5.0 ps     0         +4.4    0        n/r   88,310     19,002 (46% of the core)
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
 placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen`` the global routes'
-before repair, ``route-2`` after repair. The runs
+before repair, ``route-2`` and ``route-3`` after repair. The runs
 are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the three CTS runs) and route.rst.

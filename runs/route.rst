@@ -191,6 +191,41 @@ clock gating check of a window entry gate (``u_rewrite/rw_keep[0]`` into
 ``u_window/g_entry[2].u_gate/u_icg``), now met by 5.0 ps, and the closest
 hold path an rx input into the ingress register.
 
+Detailed routing started at 09:36 on eight threads and converged slowly.
+Each of the first three passes swept the whole die in over an hour, with
+the memory at 38 to 42 GB of the machine's 47::
+
+    pass  violations  time      peak memory
+    0     44,705      73.5 min  38.1 GB
+    1      9,988      76.1 min  41.7 GB
+    2      8,015      68.9 min  41.7 GB
+
+The count after the first pass is close to ``route-2``'s 47,878 at 57%
+utilization, so the lower utilization of the frozen outline did not make
+routing easier. Most violations are end-of-line and spacing on M2 to M4, and
+313 spacing violations on M1, which the router does not use for wires, were
+still there after the third pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0    455      0    131      0    159      0     15
+    Metal Spacing      313    149      0    864      0    218      0     23
+    Short                0    379      6    244      4    228      2     18
+    eolKeepOut           0   2286      0    458      0    728      0     81
+
+The run was in its fourth pass when the session ended, so ``route-3`` too
+has no final database, GDS, DRC or LVS count, and ``make signoff`` has not
+reached the sign-off command. On the database of its global route, which
+the later stages only add wires and fillers to, ``tests/utilization.tcl``
+read 45.68% (19,001.9 um², 88,310 cells, 5,020 taps, 10 macros) and
+``tests/slvt_share.tcl`` 6.5% SLVT.
+
+The next pass changes the router's input rather than its passes. M2 and M3
+are to give up more of their capacity at global route (0.65 and 0.45 in
+place of 0.5 and 0.25), so that fewer wires are planned on the layers that
+hold most violations, and the M1 spacing violations are to be looked up in
+the DRC report of a short routing run before the long one. Neither has been
+run yet.
+
 Timing ECO after detailed routing
 ---------------------------------
 
@@ -216,6 +251,6 @@ one. On the small test block (20,957 nets, 4 threads) we found:
 - On the database of ``tests/faults/eco_unrouted_net.tcl`` (the wires of the
   ``tx_valid`` net removed) the stage stopped with ``eco: unrouted nets``.
 
-On the full block an ECO therefore costs a whole detailed route, about two
-and a half hours on eight threads, so closure at this size rests on repair
-at global route.
+On the full block an ECO therefore costs a whole detailed route, over three
+and a half hours on eight threads in ``route-3``, so closure at this size
+rests on repair at global route.

@@ -19,18 +19,19 @@ against the north edge at the west end, the ingress register and hold buffer
 (blue) run along the south edge where the rx pins are, and the window,
 crossbar and CRC lie along the north edge under the tx pins.
 
-**Status: not signed off.** The first pass has run through global routing,
-repair and one pass of detailed routing (run `route-2`, 47,878 violations
-left). It has no GDS, no whole `signoff run`, and `make signoff` has not run
-to its end from a clean checkout. The open misses are listed in
-`signoff/pending` and below.
+**Status: not signed off.** On the frozen outline, `make signoff` from a
+clean checkout (run `route-3`) met setup and hold at global route after
+repair, at 45.7% utilization, and then spent three and a half hours in three
+passes of detailed routing, which left 8,015 violations. It has no GDS, no
+whole `signoff run`, and `make signoff` has not run to its end. The open
+misses are listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
 failing test. The outline is frozen with it, at 46% of the first routed area
 and 5:1: core 458.568 x 90.720 um, die 462.888 x 95.040 um (43,993 um²), ten
-bump columns (doc/plan.rst, section RTL freeze). The runs below used the
-earlier outline, core 406.944 x 82.080 um.
+bump columns (doc/plan.rst, section RTL freeze). Runs before `cts-frozen`
+used the earlier outline, core 406.944 x 82.080 um.
 
 The block is one level (`tlr`), implemented flat, so its flat timing is the
 level's own timing and there is no separate flat-timing step.
@@ -39,17 +40,17 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | global-route parasitics after repair: worst slack -102.2 ps, TNS -1.88 ns (clock gating check of a window entry) | `route-2` |
-| Hold at FF | met | global-route parasitics after repair: -19.6 ps, TNS -92 ps | `route-2` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | global-route parasitics after repair: worst slack +5.0 ps, TNS 0 (closest: clock gating check of a window entry) | `route-3` |
+| Hold at FF | met | global-route parasitics after repair: +4.4 ps | `route-3` |
 | Fabric clock | 2.5 ns | placed: +1,019.5 ps | `place-final` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 90,684 after global-route repair (window depth 6) | `route-2` |
-| Utilization at the outline | 46% | 57.3% of the pre-freeze core after global-route repair; the frozen outline gives 46% | `route-2` |
-| SLVT share | at most 28% of cells | 7.9% | `route-2` |
+| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 88,310 and 5,020 taps after global-route repair (window depth 6) | `route-3` |
+| Utilization at the outline | 46% | 45.68% after global-route repair | `route-3` |
+| SLVT share | at most 28% of cells | 6.5% after global-route repair | `route-3` |
 | Core clock skew | 80 ps | 41.6 ps at SS, 36.4 at TT, 34.2 at FF, placement parasitics, frozen outline (estimate) | `cts-frozen` |
 | Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement, activity estimated) | `ir-place-final` |
-| Scan | full scan, 16 chains | 16 of 16 chains shift through the routed netlist | `route-2` |
+| Scan | full scan, 16 chains | 16 of 16 chains shift through the global-routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -64,11 +65,14 @@ floorplan check (0.7).
 
 - Detailed routing, GDS, DRC and LVS on the real design, the whole `signoff
   run signoff/tlr.toml` in both modes at both corners, and one `make signoff`
-  from a clean checkout to its end. The first clean-checkout attempt reached
-  the route stage's hold repair (runs/route.rst).
-- Setup: clock gating checks on the window and egress gates, whose clock
-  arrives about 210 ps before that of the registers that compute the enable,
-  and the CRC paths. Hold after routing.
+  from a clean checkout to its end. Detailed routing converges too slowly
+  (44,705, 9,988 and 8,015 violations after its first three passes, over an
+  hour each), and the next pass changes the global-route capacities of M2 and
+  M3 to relieve it (runs/route.rst).
+- Timing on extracted parasitics. Setup and hold are met only at global
+  route; the clock gating checks of the window entry gates are the closest
+  setup paths. A timing ECO after detailed routing (`flow/eco.tcl`) exists
+  but costs a whole detailed route in this router, so it is not in the flow.
 - IR on the power-virus activity from sign-off's power check, the hot-spot
   fixes and the before-and-after record.
 - Size: the block is about 80% over the planned 50,000 instances. The
