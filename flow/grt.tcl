@@ -28,12 +28,15 @@ set_wire_rc -clock -layer M5
 
 # layer adjustments
 # M2 is shared with the rails and the cells' pin access, so it gives up
-# more of its capacity than the layers above it. The CRC trees gather bits
+# more of its capacity than the layers above it, and M3 carries the pins'
+# first vertical hops. With 0.50 on M2 and 0.25 on M3 the detailed router of
+# route-3 left most of its violations on M2 to M4, so the global route now
+# plans fewer wires on the two lowest layers. The CRC trees gather bits
 # from every column, and over them the horizontal layers overflowed with
 # 0.25 on M4 to M7 (1,234 gcells). M4 to M7 have room elsewhere, so they
 # keep more of their tracks.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # global route

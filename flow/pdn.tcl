@@ -91,6 +91,13 @@ while {1} {
 }
 
 # standard cell grid
+# Each M5 pair takes the rails up through a via stack at every row, and the
+# stacks' pads on M2 to M4 lie in the signal tracks. At one pair every 5.4 um
+# the detailed router of route-3 left most of its violations on M2 to M4
+# (end-of-line and spacing) after three passes of over an hour each, so the
+# pairs stand 10.8 um apart. The rails' own drop
+# between stacks stays far below its budget: about 0.5 mV at 10.8 um, for
+# 5 A/mm2 on a 0.27 um row and about 25 ohm/um for M1 and M2 in parallel.
 # M7 carries signals as well, so its straps are single and one every 5.4 um.
 # M8 and M9 carry power only and give each supply 25% of the layer. pdngen's
 # default via arrays between M6 and M7, and between M8 and M9, stand closer
@@ -98,7 +105,7 @@ while {1} {
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -snap_to_grid
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.0
