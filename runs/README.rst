@@ -27,6 +27,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``grt-frozen``                global rt. -116.3 ps   --        -51.2   n/r      n/r   --         --
 ``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r   90,684     19,136 (57% of the core)
 ``route-3``                   global rt. +5.0 ps     0         +4.4    0        n/r   88,310     19,002 (46% of the core)
+``ir-place-m5``               placement  --          --        --      --       --    83,557     --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use

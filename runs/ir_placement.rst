@@ -38,3 +38,22 @@ The same analysis on the database of ``place-final`` (``ir-place-final``,
 The map below is that run's.
 
 .. image:: ../doc/images/ir_placement.png
+
+M5 straps every 10.8 um
+-----------------------
+
+``ir-place-m5`` repeated the estimate (``make ir-estimate``, commit 10b8f36)
+on the placed database of the frozen outline after the core grid's M5 pairs
+were moved from 5.4 to 10.8 um apart (83,557 powered instances, the same
+scaling to 58 mW of cells and 22 mW of macros, analysed at 1.25 times)::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      10.30      1.47      1.18       4.99  (  16.0,  72.0)  u_lookup_a/g_bank[0].u_route/u_macro
+    VSS      10.85      1.55      1.24       5.43  ( 235.2,  92.3)  load_slew3088
+
+Against ``ir-place-final`` (other outline, M5 pairs 5.4 um apart) the worst
+VDD point fell from 1.52% to 1.47% and the worst VSS point rose from 1.26%
+to 1.55%; the averages are 4.99 and 5.43 mV. Both stay under the 3% limit
+with the same power, so the wider M5 pitch costs the grid little. These are
+estimates: the power is not the power-virus activity, and the macros have
+typical-only models.
