@@ -226,6 +226,44 @@ hold most violations, and the M1 spacing violations are to be looked up in
 the DRC report of a short routing run before the long one. Neither has been
 run yet.
 
+Global route with M5 straps every 10.8 um
+-----------------------------------------
+
+``route-4`` is ``make`` from an empty build folder at commit 10b8f36: the
+M5 pairs of the core grid 10.8 um apart in place of 5.4, and global-route
+adjustments of 0.65 on M2 and 0.45 on M3 in place of 0.5 and 0.25.
+Synthesis, placement and the tree repeated ``route-3`` exactly (placement
+-1.4 ps with ideal clocks, 5,238 hold buffers, +3.5 ps after the tree).
+The M2 to M5 stacks halved (40,290 V2 shapes in the detailed router's
+region query).
+
+Global routing reached zero overflow, with less of the wire on M2 and M3
+and more on M4 and M5, but 4% more of it::
+
+    M2              432742        210587           48.66%             0 /  0 /  0
+    M3              976805        410240           42.00%             0 /  0 /  0
+    M4             1229070        577312           46.97%             0 /  0 /  0
+    M5             1227770        272234           22.17%             0 /  0 /  0
+    Total          5560959       1763434           31.71%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1229988 um
+
+================================ ============= =============
+Global route parasitics          before repair after repair
+================================ ============= =============
+Setup WNS at SS                  -194.2 ps     -27.3 ps
+Setup TNS                        -36.06 ns     -0.17 ns
+Hold WNS at FF                   -63.5 ps      +4.6 ps
+================================ ============= =============
+
+The longer routes cost timing: before repair the slack was twice as bad as
+``route-3``'s. Repair added 522 buffers for slew (292 nets), 12 for setup and
+183 for hold (1,156 endpoints), and resized 248 cells. Its own estimate
+after setup repair was +5.1 ps, and the legalization and rerouting after hold
+repair took that to -27.3 ps, on a path from ``u_ingress/in_data[387]`` into
+``u_parser/parsed_more[0]`` whose launch clock arrives about 100 ps after
+the capture clock, through a tree branch of 80 ps on one buffer
+(``clkbuf_1_1_1_clk_regs``). The stage took 65 minutes.
+
 Timing ECO after detailed routing
 ---------------------------------
 
