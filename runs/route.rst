@@ -232,7 +232,7 @@ Global route with M5 straps every 10.8 um
 ``route-4`` is ``make`` from an empty build folder at commit 10b8f36: the
 M5 pairs of the core grid 10.8 um apart in place of 5.4, and global-route
 adjustments of 0.65 on M2 and 0.45 on M3 in place of 0.5 and 0.25.
-Synthesis, placement and the tree repeated ``route-3`` exactly (placement
+Synthesis, placement and the tree gave the same figures as ``route-3`` (placement
 -1.4 ps with ideal clocks, 5,238 hold buffers, +3.5 ps after the tree).
 The M2 to M5 stacks halved (40,290 V2 shapes in the detailed router's
 region query).
