@@ -168,6 +168,12 @@ picture:
 	PICTURE_DB=$(PICTURE_DB) PICTURE_CSV=$(BUILD)/boxes.csv $(OPENROAD) flow/layout_dump.tcl
 	python3 flow/layout_picture.py $(BUILD)/boxes.csv doc/images/layout.png
 
+# the routed block from its GDS: signal layers M2 to M7
+ROUTED_GDS ?= $(BUILD)/final.gds
+.PHONY: routed-picture
+routed-picture:
+	klayout -zz -r flow/gds_picture.py -rd gds=$(ROUTED_GDS) -rd out=doc/images/routed.png
+
 # global routing with repair on its parasitics
 grt: cts
 	$(call stage,grt,flow/grt.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/global_route.odb,\
