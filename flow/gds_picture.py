@@ -3,8 +3,8 @@
     klayout -zz -r flow/gds_picture.py -rd gds=build/tlr/final.gds \
         -rd out=doc/images/routed.png [-rd layers=M2,M3,M4,M5,M6,M7]
 
-The signal layers M2 to M7 are shown by default, each in its own colour,
-over the cells' outlines; M8 and M9, which carry the power grid alone,
+The signal layers M2 to M7 are shown by default, each in its own colour and
+opaque, each layer over the one below it; M8 and M9, which carry the power grid alone,
 would hide everything below them. The picture is 2,400 pixels wide.
 """
 import sys
@@ -43,6 +43,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
     index = view.load_layout(gds, True)
     view.max_hier()
     view.clear_layers()
@@ -56,14 +57,17 @@ def main():
         props.source = f"{METALS[name]}/0@{index + 1}"
         props.fill_color = COLOURS[name]
         props.frame_color = COLOURS[name]
+        props.width = 0
         props.dither_pattern = 0
-        props.transparent = True
+        props.transparent = False
         props.name = name
         view.insert_layer(view.end_layers(), props)
     if found == 0:
         sys.exit(f"gds_picture: none of {names} is in {gds}")
     view.zoom_box(box)
-    view.save_image(out, WIDTH, height)
+    # Drawn four times larger and scaled down, so that wires finer than a
+    # pixel blend into their layer's colour instead of dark outlines.
+    view.save_image_with_options(out, WIDTH, height, 0, 4, 0, box, False)
     print(f"gds_picture: {out}, {WIDTH} x {height} pixels, {found} layers of {gds}")
 
 
