@@ -264,6 +264,56 @@ repair took that to -27.3 ps, on a path from ``u_ingress/in_data[387]`` into
 the capture clock, through a tree branch of 80 ps on one buffer
 (``clkbuf_1_1_1_clk_regs``). The stage took 65 minutes.
 
+Detailed routing of ``route-4``
+-------------------------------
+
+The route stage ran pass by pass on eight threads with a stop time
+(``ROUTE_STOP_AT`` at 18:00, started at 15:27). Its first pass was faster
+and left fewer violations than ``route-3``'s; the second took longer::
+
+    pass  violations  time      peak memory   route-3
+    0     36,149      63.4 min  38.1 GB       44,705 in 73.5 min
+    1      6,116      96.5 min  41.5 GB        9,988 in 76.1 min
+
+The stage then stopped before the third pass, since the longest pass so
+far would have ended after the stop time, and wrote ``route.odb`` with
+6,116 violations (``route: stopped before pass 2 by ROUTE_STOP_AT``).
+``ROUTE_PASSES=2`` repeats it. The violations after the second pass::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    230      0    118      0
+    EOL                  0    297      0     37      0    178      0      9
+    Metal Spacing      350     86      0    421      0    186      0     22
+    Recheck             25    662      0    380      0     30      0      0
+    Short                0    165      2     87      2    153      0     11
+    eolKeepOut           0   1668      0    155      0    724      0     54
+
+End-of-line keep-out on M2 and M4 is still the largest class. From the DRC
+report (``build/tlr/route_drc.rpt``), 5,853 of the 6,116 lie between x = 125
+and 400 um, where the crossbar, CRC and ingress sit, and the nets named are
+mostly those units' (u_xbar 1,679 mentions, u_ingress 1,329, u_parser 844,
+u_crc 731, u_rewrite 707), with 670 mentions of VDD or VSS. All 350 M1
+spacing violations are between two signal nets, 303 of them 0.17 um above a
+rail, so they sit between the pins of neighbouring cells rather than at the
+grid. The same check on the unrouted cells of the global-route database
+(``drt::check_drc`` over x = 200 to 260 um) wrote an empty report.
+
+Detailed-routed wire came to 1,037 mm (M2 120, M3 250, M4 340, M5 152, M6
+144, M7 31 mm). The finish stage (fill, final database, GDS, extraction)
+took 452 s. On its own extraction the flow read, at SS and FF::
+
+    worst slack max -76.6
+    worst slack min -10.3
+    tns max -2405.6
+    tns min -117.0
+
+The worst setup path is beat 4's CRC (``u_egress/tx_body[282]`` through
+nine XNOR levels of ``u_crc`` into ``u_egress/tx_crc_field[15]``), with
+slews up to 232 ps on nets of about 20 fF that were short at global route.
+The worst hold path runs from ``u_rewrite/rw_keep[1]`` into the window's
+write pointer. Both come from the routed wires being longer than the global
+routes: repair at global route saw -27.3 ps and +4.6 ps.
+
 Timing ECO after detailed routing
 ---------------------------------
 
