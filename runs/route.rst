@@ -296,7 +296,9 @@ u_crc 731, u_rewrite 707), with 670 mentions of VDD or VSS. All 350 M1
 spacing violations are between two signal nets, 303 of them 0.17 um above a
 rail, so they sit between the pins of neighbouring cells rather than at the
 grid. The same check on the unrouted cells of the global-route database
-(``drt::check_drc`` over x = 200 to 260 um) wrote an empty report.
+(``drt::check_drc`` over x = 200 to 260 um) wrote an empty report; its
+log ends without an error but also without a summary, so that does not show
+the placed cells clean.
 
 Detailed-routed wire came to 1,037 mm (M2 120, M3 250, M4 340, M5 152, M6
 144, M7 31 mm). The finish stage (fill, final database, GDS, extraction)
