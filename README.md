@@ -10,21 +10,23 @@ runs at 1.09375 GHz in ASAP7, one flit every seven cycles, and its tables and
 counters are reached over AHB-Lite on a 400 MHz fabric clock. The block is
 implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
-![Placed block, coloured by unit](doc/images/layout.png)
+![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the placed block of run `place-final` (drawn by
-`flow/layout_dump.tcl` and `flow/layout_picture.py`; `make picture` draws the
-final database). The route banks stand
-against the north edge at the west end, the ingress register and hold buffer
-(blue) run along the south edge where the rx pins are, and the window,
-crossbar and CRC lie along the north edge under the tx pins.
+The picture is the routed block of run `route-4`, drawn from its GDS
+(`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
+amber, M6 magenta and M7 cyan, each over the one below. The route banks stand
+against the north edge at the west end, and the CRC trees' M7 wires show as
+the cyan area right of the middle. The placement by unit is in
+doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
+`flow/layout_picture.py`).
 
-**Status: not signed off.** On the frozen outline, `make signoff` from a
-clean checkout (run `route-3`) met setup and hold at global route after
-repair, at 45.7% utilization, and then spent three and a half hours in three
-passes of detailed routing, which left 8,015 violations. It has no GDS, no
-whole `signoff run`, and `make signoff` has not run to its end. The open
-misses are listed in `signoff/pending` and below.
+**Status: not signed off.** Run `route-4` (the flow of commit 10b8f36 from
+an empty build folder: `make grt`, `make route` with a stop time, then
+`make signoff`) reached a GDS for the first time: detailed routing stopped
+after two passes at its stop time with 6,116 violations, and the flow's own
+extraction reads -76.6 ps of setup at SS and -10.3 ps of hold at FF. The
+whole `signoff run signoff/tlr.toml` ran on that GDS (runs/signoff.rst).
+The open misses are listed in `signoff/pending` and below.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -40,16 +42,17 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | global-route parasitics after repair: worst slack +5.0 ps, TNS 0 (closest: clock gating check of a window entry) | `route-3` |
-| Hold at FF | met | global-route parasitics after repair: +4.4 ps | `route-3` |
-| Fabric clock | 2.5 ns | placed: +1,019.5 ps | `place-final` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | flow's own extraction of the routed block (6,116 routing violations left): worst slack -76.6 ps, TNS -2.41 ns, on beat 4's CRC path; +5.0 ps at global route in `route-3` | `route-4` |
+| Hold at FF | met | flow's own extraction: -10.3 ps, TNS -0.12 ns | `route-4` |
+| Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis, 88,310 and 5,020 taps after global-route repair (window depth 6) | `route-3` |
-| Utilization at the outline | 46% | 45.68% after global-route repair | `route-3` |
-| SLVT share | at most 28% of cells | 6.5% after global-route repair | `route-3` |
-| Core clock skew | 80 ps | 41.6 ps at SS, 36.4 at TT, 34.2 at FF, placement parasitics, frozen outline (estimate) | `cts-frozen` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.52%, VSS 1.26% (estimate, at placement, activity estimated) | `ir-place-final` |
+| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis; 90,764 cells, 5,020 taps and 10 macros routed (window depth 6) | `route-4` |
+| Utilization at the outline | 46% | 46.17% of the core (19,208.5 um², `tests/utilization.tcl`) | `route-4` |
+| SLVT share | at most 28% of cells | 6.4% of 90,764 cells (`tests/slvt_share.tcl`) | `route-4` |
+| Core clock skew | 80 ps | 148.7 ps at SS, 119.1 at TT, 104.3 at FF on extracted parasitics (`tests/clock_skew.tcl`), earliest an SRAM clock pin; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-4` |
+| Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-4` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.47%, VSS 1.55% (estimate, at placement, activity estimated) | `ir-place-m5` |
 | Scan | full scan, 16 chains | 16 of 16 chains shift through the global-routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
@@ -63,22 +66,28 @@ floorplan check (0.7).
 
 ## What is open
 
-- Detailed routing, GDS, DRC and LVS on the real design, the whole `signoff
-  run signoff/tlr.toml` in both modes at both corners, and one `make signoff`
-  from a clean checkout to its end. Detailed routing converges too slowly
-  (44,705, 9,988 and 8,015 violations after its first three passes, over an
-  hour each), and the next pass changes the global-route capacities of M2 and
-  M3 to relieve it (runs/route.rst).
-- Timing on extracted parasitics. Setup and hold are met only at global
-  route; the clock gating checks of the window entry gates are the closest
-  setup paths. A timing ECO after detailed routing (`flow/eco.tcl`) exists
-  but costs a whole detailed route in this router, so it is not in the flow.
+- Detailed routing: 6,116 violations after two passes in `route-4`, most of
+  them end-of-line keep-out on M2 and M4 between x = 125 and 400 um (the
+  crossbar, CRC and ingress), and 350 M1 spacing violations between the pins
+  of neighbouring cells. The stage stopped at its stop time; later passes
+  of the router, the M1 cause and the density of that stretch are the next
+  work (runs/route.rst). So the GDS fails DRC and LVS, and the timing,
+  power and IR figures are those of a block with routing faults.
+- Timing on extracted parasitics: -76.6 ps of setup (beat 4's CRC) and
+  -10.3 ps of hold. A timing ECO (`flow/eco.tcl`) costs a whole detailed
+  route in this router, so it is not in the flow yet.
+- Core clock skew is 148.7 ps at SS on the routed block, against 80 ps; the
+  SRAM clock pins arrive first.
+- The clock buffers that the tree stage puts at the SRAM clock pins carry the
+  macros' hierarchical names, and the extractor's SPEF names their nets in a
+  form that the timer does not find again (STA-1650 warnings on reading
+  `final.spef`), so those nets are timed without their parasitics in the
+  flow's own report.
 - IR on the power-virus activity from sign-off's power check, the hot-spot
   fixes and the before-and-after record.
 - Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
-- The hand-off views (`make handoff`) have run only on a small test block.
 
 ## Using the repository
 
