@@ -28,11 +28,14 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r   90,684     19,136 (57% of the core)
 ``route-3``                   global rt. +5.0 ps     0         +4.4    0        n/r   88,310     19,002 (46% of the core)
 ``ir-place-m5``               placement  --          --        --      --       --    83,557     --
+``route-4``                   detailed   -76.6 ps    -2.41 ns  -10.3   0        6,116 90,764     19,209 (46% of the core)
+``ir-route-4``                final      --          --        --      --       --    846,927    --
 ============================= ========== =========== ========= ======= ======== ===== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
 placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen`` the global routes'
-before repair, ``route-2`` and ``route-3`` after repair. The runs
+before repair, ``route-2`` and ``route-3`` after repair, ``route-4`` the
+flow's own extraction of the routed block (DRC: the router's violations). The runs
 are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
-cts.rst (the three CTS runs) and route.rst.
+cts.rst (the three CTS runs), route.rst and ir_route.rst.

@@ -52,7 +52,7 @@ level's own timing and there is no separate flat-timing step.
 | SLVT share | at most 28% of cells | 6.4% of 90,764 cells (`tests/slvt_share.tcl`) | `route-4` |
 | Core clock skew | 80 ps | 148.7 ps at SS, 119.1 at TT, 104.3 at FF on extracted parasitics (`tests/clock_skew.tcl`), earliest an SRAM clock pin; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-4` |
 | Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-4` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.47%, VSS 1.55% (estimate, at placement, activity estimated) | `ir-place-m5` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.95%, VSS 2.22% on the routed block with sign-off's power-virus power (estimate: typical-only SRAM models, routing faults left) | `ir-route-4` |
 | Scan | full scan, 16 chains | 16 of 16 chains shift through the global-routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
@@ -83,8 +83,9 @@ floorplan check (0.7).
   form that the timer does not find again (STA-1650 warnings on reading
   `final.spef`), so those nets are timed without their parasitics in the
   flow's own report.
-- IR on the power-virus activity from sign-off's power check, the hot-spot
-  fixes and the before-and-after record.
+- IR hot-spot fixes and their before-and-after record: the drop on the
+  power-virus power is within the limit (runs/ir_route.rst), and the
+  fixes wait for clean routing.
 - Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
