@@ -316,6 +316,21 @@ The worst hold path runs from ``u_rewrite/rw_keep[1]`` into the window's
 write pointer. Both come from the routed wires being longer than the global
 routes: repair at global route saw -27.3 ps and +4.6 ps.
 
+Hand-off views of ``route-4``
+-----------------------------
+
+``make handoff`` wrote the views from the final database of ``route-4`` in
+1,154 s (one session a corner) and read each back (``handoff: PASS``):
+``tlr.lef`` with 2,227 pins and 80 M9 supply shapes, ``tlr.v`` and
+``tlr_pg.v`` with 90,774 instances (fill and taps left out), SPEF and
+Liberty for SS, TT and FF, and the SDC of both modes. The Liberty models
+give the core clock a latency of 507.9 ps at SS, 381.6 at TT and the
+fabric clock 67.9, 50.2 and 41.4 ps. ``make handoff-faults`` then ran the
+check on seven broken copies of these views, and it refused each of them
+with the expected message (an empty netlist, a filler in the netlist, no
+VDD pin in the LEF, the slow model in place of the fast one, a sourced
+script in an SDC, a truncated Liberty and an untimed output).
+
 Timing ECO after detailed routing
 ---------------------------------
 
