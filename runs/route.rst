@@ -324,7 +324,7 @@ Hand-off views of ``route-4``
 ``tlr.lef`` with 2,227 pins and 80 M9 supply shapes, ``tlr.v`` and
 ``tlr_pg.v`` with 90,774 instances (fill and taps left out), SPEF and
 Liberty for SS, TT and FF, and the SDC of both modes. The Liberty models
-give the core clock a latency of 507.9 ps at SS, 381.6 at TT and the
+give the core clock a latency of 507.9 ps at SS, 381.6 at TT and 312.9 at FF, and the
 fabric clock 67.9, 50.2 and 41.4 ps. ``make handoff-faults`` then ran the
 check on seven broken copies of these views, and it refused each of them
 with the expected message (an empty netlist, a filler in the netlist, no
