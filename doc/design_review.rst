@@ -194,3 +194,27 @@ specification.
      - low
      - None needed, because the project writes a model of each macro (R8).
      - bench run tables
+
+Results on the routed block
+---------------------------
+
+The findings covered by layout runs were run on the first routed block,
+``route-4`` (runs/route.rst), whose detailed routing stopped with 6,116
+violations. What each run showed:
+
+- R9, bump pads on M9: sign-off's drc check read the GDS of ``route-4``.
+  Its deck reported no violation of any M8, V8 or M9 rule, so the 2 um
+  strap groups under the bumps hold the width limit. The deck reported
+  63,011 other violations (runs/signoff.rst).
+- R10, macro power: ``tests/macro_power.py`` on the power table of
+  sign-off's power check of ``route-4`` read 22.000 mW in the ten macros
+  (8 x 2.5 mW and 2 x 1.0 mW, 0.000 mW from their Liberty).
+- R11, bump phase and grid: the IR record of ``route-4`` on the power-virus
+  power read VDD 1.95% and VSS 2.22% at 1.25 times the power, against 3%
+  (runs/ir_route.rst; an estimate on typical-only SRAM models). The worst
+  points lie on the north edge, not at the east end.
+- R12, beat 4's CRC path: on the flow's own extraction of ``route-4`` the
+  path from ``u_egress/tx_body`` through the CRC tree into
+  ``u_egress/tx_crc_field`` is the worst setup path of the block, at
+  -76.6 ps at SS; it met at global route in ``route-3`` (+5.0 ps for the
+  block). Sign-off's timing of the same block is in runs/signoff.rst.
