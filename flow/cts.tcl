@@ -133,10 +133,15 @@ foreach entry $sram_clocks {
     set offset [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? -2.0 : 2.0}]
     $iterm connect $feed
     set name [$macro getName]
+    # The buffer and its net take the macro's name with its hierarchy
+    # flattened: with the slashes and brackets kept, the extractor's SPEF
+    # named the net in a form that the timer did not find again (STA-1650
+    # in route-4), and the net was timed without its parasitics.
+    set tag [string map {/ _ [ _ ] _ \\ {}} $name]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
         -load_pins [list [get_pins $name/[[$iterm getMTerm] getName]]] \
         -location [list [expr {[um $x] + $offset}] [um $y]] \
-        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+        -buffer_name clkbuf_sram_$tag -net_name clknet_sram_$tag
     puts [format "clock tree: %s/%s fed from %s, registers of %s %.1f um away" \
         $name [[$iterm getMTerm] getName] [$feed getName] [$nearest getName] [um $best]]
 }

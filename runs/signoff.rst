@@ -21,10 +21,12 @@ and 437 more in 17 smaller classes. None is on M8, V8 or M9.
 
 - ``V7.M8.AUX.2``, ``V5.M6.AUX.2``, ``V4.M5.AUX.2`` and ``V2.M3.AUX.2`` (41,542
   in all): the deck wants a via exactly as wide as the metal above it,
-  across that metal. The power grid's straps on M3 pads, M5 (0.12 um),
-  M6 (0.288 um) and M8 (2 um) are wider than their vias, so each via of the
-  grid breaks it. The grid must be drawn again from straps of via width,
-  or as groups of them, before this class can clear.
+  across that metal. The power grid's straps on M5 (0.12 um), M6 (0.288 um)
+  and M8 (2 um) are wider than the cuts that pdngen puts under them, so its
+  vias into them break the rule. How many of the V2 and V4 findings come
+  from the grid's stacks and how many from the router's wider clock wires
+  has not been counted. The grid must be drawn from straps of via width, or
+  groups of them, before this class can clear.
 - ``LIG.S.4-5``, ``M1.S.2`` and ``V1.S.4`` (14,591): in a sample of one in
   ten, 1,422 of 1,460 lay inside an instance of ``SDFHx1_ASAP7_75t_L``, the
   scan flop (21,758 instances, in both orientations). LIG lies below any
