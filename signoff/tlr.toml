@@ -56,8 +56,8 @@ reason = "held command and read data, stable while the request or acknowledge th
 # inputs that the RTL does not read
 [[allow]]
 what = "unread_input"
-names = ["ahb_burst", "ahb_prot", "test_mode", "scan_in"]
-reason = "every beat is served as a single transfer, only HPROT[1] is used, and test inputs serve the scan chains stitched after placement"
+names = ["ahb_burst", "ahb_prot", "ahb_trans", "test_mode"]
+reason = "every beat is served as a single transfer, only HPROT[1] is used, a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells, and test_mode is read by no logic of this block"
 
 # Resets and clocks: the resets are timed as inputs of their own domain with
 # that domain's interface budget (a reset register in the switch drives each).
