@@ -5,19 +5,77 @@ Sign-off run of route-4
 flow; the stages up to detailed routing had run before it, so its ``make
 finish`` step ran only the finish stage, 456 s). It then ran the whole
 ``signoff run signoff/tlr.toml -j 12 --record`` in both modes, ``func`` and
-``shift``, and the project's own scripts.
+``shift``, at the slow, typical and fast corners, with the bench's
+``workload`` run (the power virus) as the power and IR input. The run took
+6,661 s and ended::
+
+    SIGNOFF FAIL tlr (not signed off): 19 passed; failed: rtl, structure, routing, drc, lvs, slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote its figures to runs/signoff.csv. Each failed check has a row in
+signoff/pending with its figure and cause, except ``structure``, which was
+a configuration matter: ``ahb_trans[0]`` is unread (the RTL tells a
+transfer from NONSEQ or SEQ, which HTRANS[1] alone gives) and ``scan_in``,
+listed as unread, is read by the stitched chains. With the list corrected,
+``signoff run --only structure`` passed (7 of 7 items).
+
+============ ====== ==========================================================
+Check        Result Figures and findings
+============ ====== ==========================================================
+function     pass   design, bench, coverage, mutants; gatesim passes every
+                    bench run on the synthesised and the final netlist
+size, equiv  pass   the final netlist is proved equal to the synthesised one
+rtl          fail   3,027 of 21,806 registers and 42 of 418 macro inputs
+                    differ from the RTL; 138 RTL and 63 netlist registers
+                    have no partner; cause not found yet
+crossings    pass   both modes
+placement,   pass
+macros, grid
+routing      fail   4,860 router violations, 399 shorts; 1,037 mm of wire,
+                    1,221,851 vias
+drc          fail   295 violations of 12 judged rules in 94 of the die's 470
+                    windows; 62,716 markers in 14 rules that stock blocks
+                    break too are not judged
+lvs          fail   236 shorts (metal and vias traced to the cells' pins; the
+                    kit has no LVS deck)
+power        pass   75.54 mW at TT on the workload run (cells 53.45, macros
+                    22.09, clock 9.23, leakage 0.18)
+ir           pass   VDD 1.56% and VSS 1.77% at 1x, against 2.4%, at the same
+                    points as the project's own record
+corners,     pass
+parasitics          0 of 92,198 loaded nets without parasitics
+slack        fail   setup -76.6 ps at SS (func, 122 endpoints), hold -10.3 ps
+                    at FF (both modes, 37 endpoints); shift setup +704 ps
+clocks       fail   port register skew 79.4 ps against 45.7 at SS; one clock
+                    pin at 80.6 ps of slew against 60 at TT
+electrical   fail   934 pins over the slew limit at SS (worst 530 ps, CRC),
+                    7 scan ports without a buffer
+sdc          fail   scan port budgets in func
+constrained, pass
+exceptions
+goals        pass   cycles per flit 7, first-beat latency 12
+============ ====== ==========================================================
+
+The sign-off count of the parasitics check (every loaded net annotated)
+differs from the flow's own report, in which the SRAM clock nets were not
+found again in the SPEF (STA-1650); the tree stage now names those nets
+without slashes.
 
 DRC deck
 --------
 
-Sign-off's drc check read ``build/tlr/final.gds`` and its deck reported
-63,011 violations (``build/signoff/tlr/drc/violations.txt``)::
+The drc check ran the kit's deck on ``build/tlr/final.gds`` in 94 of the
+die's 470 windows, drawn by the check, and judged 295 violations in 12
+rules (``M4.S.2`` 144, ``M4.AUX.3`` 58, ``M4.S.1`` 38, ``V4.S.1-2-3`` 28 and
+eight smaller ones, on M3 to M6 and V3 to V6). It does not judge 62,716
+markers in 14 rules that stock blocks break too. Its list
+(``build/signoff/tlr/drc/violations.txt``) holds 63,011 markers in all::
 
     20024 V7.M8.AUX.2        6529 LIG.S.4-5      1373 V1.S.4
     12147 V5.M6.AUX.2        6400 V4.M5.AUX.2     811 M5.S.5
      6689 M1.S.2             5628 M4.S.5         2971 V2.M3.AUX.2
 
-and 437 more in 17 smaller classes. None is on M8, V8 or M9.
+None is on M8, V8 or M9. The large classes, though not judged, say where
+the layout parts from the deck:
 
 - ``V7.M8.AUX.2``, ``V5.M6.AUX.2``, ``V4.M5.AUX.2`` and ``V2.M3.AUX.2`` (41,542
   in all): the deck wants a via exactly as wide as the metal above it,
@@ -25,8 +83,8 @@ and 437 more in 17 smaller classes. None is on M8, V8 or M9.
   and M8 (2 um) are wider than the cuts that pdngen puts under them, so its
   vias into them break the rule. How many of the V2 and V4 findings come
   from the grid's stacks and how many from the router's wider clock wires
-  has not been counted. The grid must be drawn from straps of via width, or
-  groups of them, before this class can clear.
+  has not been counted. Stock blocks break these rules too, and sign-off
+  does not judge them.
 - ``LIG.S.4-5``, ``M1.S.2`` and ``V1.S.4`` (14,591): in a sample of one in
   ten, 1,422 of 1,460 lay inside an instance of ``SDFHx1_ASAP7_75t_L``, the
   scan flop (21,758 instances, in both orientations). LIG lies below any
@@ -34,5 +92,5 @@ and 437 more in 17 smaller classes. None is on M8, V8 or M9.
   its neighbours, not from the routing; which of the two has not been
   found yet.
 - ``M4.S.5`` and ``M5.S.5`` (6,439): parallel run length on adjacent tracks,
-  from the router, mostly between x = 125 and 350 um, where its own
+  mostly between x = 125 and 350 um, where its own
   violations lie as well.
