@@ -23,10 +23,13 @@ doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 **Status: not signed off.** Run `route-4` (the flow of commit 10b8f36 from
 an empty build folder: `make grt`, `make route` with a stop time, then
 `make signoff`) reached a GDS for the first time: detailed routing stopped
-after two passes at its stop time with 6,116 violations, and the flow's own
-extraction reads -76.6 ps of setup at SS and -10.3 ps of hold at FF. The
-whole `signoff run signoff/tlr.toml` ran on that GDS (runs/signoff.rst).
-The open misses are listed in `signoff/pending` and below.
+after two passes at its stop time with 6,116 violations. The whole `signoff
+run signoff/tlr.toml` on that GDS, in both modes at three corners, ended
+`SIGNOFF FAIL` with 19 checks passed (among them the bench on the final
+netlist, equivalence, power and IR) and rtl, routing, drc, lvs, slack,
+clocks, electrical and sdc failed (runs/signoff.rst); structure failed on a
+list that has since been corrected. Each miss stands in `signoff/pending`
+with its figure and cause.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -42,8 +45,8 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | flow's own extraction of the routed block (6,116 routing violations left): worst slack -76.6 ps, TNS -2.41 ns, on beat 4's CRC path; +5.0 ps at global route in `route-3` | `route-4` |
-| Hold at FF | met | flow's own extraction: -10.3 ps, TNS -0.12 ns | `route-4` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block (6,116 routing violations left): worst slack -76.6 ps, 122 endpoints, on beat 4's CRC path; +5.0 ps at global route in `route-3` | `route-4` |
+| Hold at FF | met | sign-off: -10.3 ps, 37 endpoints | `route-4` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
@@ -51,8 +54,9 @@ level's own timing and there is no separate flat-timing step.
 | Utilization at the outline | 46% | 46.17% of the core (19,208.5 um², `tests/utilization.tcl`) | `route-4` |
 | SLVT share | at most 28% of cells | 6.4% of 90,764 cells (`tests/slvt_share.tcl`) | `route-4` |
 | Core clock skew | 80 ps | 148.7 ps at SS, 119.1 at TT, 104.3 at FF on extracted parasitics (`tests/clock_skew.tcl`), earliest an SRAM clock pin; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-4` |
+| Power on the power virus | -- | 75.54 mW at TT (sign-off's power check, 22.09 mW of it in the macros) | `route-4` |
 | Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-4` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.95%, VSS 2.22% on the routed block with sign-off's power-virus power (estimate: typical-only SRAM models, routing faults left) | `ir-route-4` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.95%, VSS 2.22% (`flow/ir.tcl`); sign-off's ir: 1.56% and 1.77% at 1x against 2.4% (estimates: typical-only SRAM models) | `ir-route-4` |
 | Scan | full scan, 16 chains | 16 of 16 chains shift through the global-routed netlist | `route-2` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
@@ -66,23 +70,30 @@ floorplan check (0.7).
 
 ## What is open
 
+In the order of the next pass (signoff/pending has each figure):
+
 - Detailed routing: 6,116 violations after two passes in `route-4`, most of
   them end-of-line keep-out on M2 and M4 between x = 125 and 400 um (the
   crossbar, CRC and ingress), and 350 M1 spacing violations between the pins
-  of neighbouring cells. The stage stopped at its stop time; later passes
-  of the router, the M1 cause and the density of that stretch are the next
-  work (runs/route.rst). So the GDS fails DRC and LVS, and the timing,
-  power and IR figures are those of a block with routing faults.
-- Timing on extracted parasitics: -76.6 ps of setup (beat 4's CRC) and
-  -10.3 ps of hold. A timing ECO (`flow/eco.tcl`) costs a whole detailed
-  route in this router, so it is not in the flow yet.
-- Core clock skew is 148.7 ps at SS on the routed block, against 80 ps; the
-  SRAM clock pins arrive first.
-- The clock buffers that the tree stage puts at the SRAM clock pins carry the
-  macros' hierarchical names, and the extractor's SPEF names their nets in a
-  form that the timer does not find again (STA-1650 warnings on reading
-  `final.spef`), so those nets are timed without their parasitics in the
-  flow's own report.
+  of neighbouring cells. They make sign-off's routing, drc and lvs checks
+  fail (399 shorts, 295 judged DRC violations, 236 LVS shorts). Later passes
+  of the router and the density of that stretch are the next work
+  (runs/route.rst).
+- Timing on the routed block: -76.6 ps of setup (beat 4's CRC) and -10.3 ps
+  of hold, 934 pins over the slew limit at SS, port register skew of
+  79.4 ps against 45.7, and core clock skew of 148.7 ps at SS against 80
+  (`tests/clock_skew.tcl`). The routed wires are longer than the global
+  routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
+  detailed route in this router, so it is not in the flow yet.
+- Sign-off's rtl check: 3,027 registers' next states differ from the RTL,
+  while the final netlist passes every bench run and is proved equal to the
+  synthesised one; the unmatched registers point to register matching, and
+  the cause is not found yet.
+- The scan ports' budgets in the func SDC (sdc) and their buffers
+  (electrical).
+- The kit's deck finds 14,591 LIG, M1 and V1 spacing markers, nearly all
+  inside the scan flop `SDFHx1_ASAP7_75t_L`; sign-off does not judge those
+  rules, but the cause is not known (runs/signoff.rst).
 - IR hot-spot fixes and their before-and-after record: the drop on the
   power-virus power is within the limit (runs/ir_route.rst), and the
   fixes wait for clean routing.
