@@ -62,11 +62,11 @@ level's own timing and there is no separate flat-timing step.
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
-also on an activity estimate, so they are estimates. `make ci` took 20.7 minutes in
-the last clean-clone run with an empty HOME (commit 93ddaff, beside a flow
-run on 8 threads), with the function checks and the simulations running beside
-the flow to global placement (16.3 minutes), the early run (3.7) and the
-floorplan check (0.7).
+also on an activity estimate, so they are estimates. `make ci` passed 6 of 6 checks in a clean clone with an empty HOME
+(commit ec3ba0f), in about 19 minutes beside the sign-off scripts of
+`route-4`: the flow to global placement took 886 s, the early sign-off run
+198 s and the floorplan check 30 s, with the function checks (279 s), the
+four-state simulation and the window-depth simulations (340 s) beside them.
 
 ## What is open
 
