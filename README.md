@@ -57,7 +57,7 @@ level's own timing and there is no separate flat-timing step.
 | Power on the power virus | -- | 75.54 mW at TT (sign-off's power check, 22.09 mW of it in the macros) | `route-4` |
 | Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-4` |
 | Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.95%, VSS 2.22% (`flow/ir.tcl`); sign-off's ir: 1.56% and 1.77% at 1x against 2.4% (estimates: typical-only SRAM models) | `ir-route-4` |
-| Scan | full scan, 16 chains | 16 of 16 chains shift through the global-routed netlist | `route-2` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`; 15 core chains of 1,451 or 1,452 flops, the fabric chain of 106) | `route-4` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
