@@ -94,3 +94,24 @@ the layout parts from the deck:
 - ``M4.S.5`` and ``M5.S.5`` (6,439): parallel run length on adjacent tracks,
   mostly between x = 125 and 350 um, where its own
   violations lie as well.
+
+The project's own scripts
+-------------------------
+
+``make signoff`` ran them on the final database of ``route-4`` after the
+sign-off command:
+
+================== ====== =====================================================
+Script             Result Figure
+================== ====== =====================================================
+xcheck             pass   no control output unknown after reset (13 s)
+clock_skew         fail   148.7 ps at SS, 119.1 at TT, 104.3 at FF, against
+                          80 ps (21,777 sinks; earliest an SRAM clock pin)
+slvt_share         pass   6.4% of 90,764 cells
+utilization        pass   46.17% of the core (19,208.5 um²)
+macro_power        pass   22.000 mW in the ten macros
+ir                 pass   VDD 1.95%, VSS 2.22% at 1.25 times the power, against
+                          3% (runs/ir_route.rst)
+scan_shift         pass   16 of 16 chains loaded and unloaded through the final
+                          netlist
+================== ====== =====================================================
