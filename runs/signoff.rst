@@ -114,4 +114,14 @@ ir                 pass   VDD 1.95%, VSS 2.22% at 1.25 times the power, against
                           3% (runs/ir_route.rst)
 scan_shift         pass   16 of 16 chains loaded and unloaded through the final
                           netlist
+own_faults         pass   each script failed on its bad input of this database:
+                          SLVT 35.0%, an empty core, 52.720 mW of macro power,
+                          and four broken power tables for the IR script
 ================== ====== =====================================================
+
+``make signoff`` took 8,592 s from the finish stage on (``signoff: 8
+passed, 2 failed``: the sign-off command and the clock skew). With the
+stages before it (synthesis 208 s, floorplan 15, scan swap 30, grid 133,
+placement 593, stitch 82, tree 593, global route 3,918, detailed route
+10,124), the whole pass took 24,288 s, about 6.7 hours on eight threads,
+with detailed routing stopped after two of its passes.
