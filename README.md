@@ -29,7 +29,8 @@ run signoff/tlr.toml` on that GDS, in both modes at three corners, ended
 netlist, equivalence, power and IR) and rtl, routing, drc, lvs, slack,
 clocks, electrical and sdc failed (runs/signoff.rst); structure failed on a
 list that has since been corrected. Each miss stands in `signoff/pending`
-with its figure and cause.
+with its figure and cause. The whole pass took about 6.7 hours on eight
+threads (detailed routing 2.8, the sign-off command 1.85).
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
