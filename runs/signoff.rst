@@ -60,6 +60,21 @@ differs from the flow's own report, in which the SRAM clock nets were not
 found again in the SPEF (STA-1650); the tree stage now names those nets
 without slashes.
 
+RTL check
+---------
+
+The rtl check's list of points (``build/signoff/tlr/rtl/points.txt``) holds
+1,296 registers of the RTL that it could not match (``u_rewrite.rw_data``
+896 bits, ``u_counters.count`` 256, ``u_ingress.g_entry[].owner`` and
+``.code`` 144), 1,731 whose next state differs (``u_parser.g_entry`` 1,440 of
+them, then ``u_rewrite``, ``u_ingress``, ``u_counters``), 65 undecided, 42
+macro inputs that differ, and 201 registers found on one side only. The
+final netlist passes every bench run in gatesim and is proved equal to the
+synthesised one, so the mismatch lies between the RTL and the synthesised
+netlist as the check pairs their registers. Registers that it cannot pair
+leave the logic that they feed free, which would make its next states
+differ too; whether that explains all 1,731 has not been checked.
+
 DRC deck
 --------
 
