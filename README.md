@@ -120,6 +120,10 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | `make own-faults`, `make handoff-faults` | each of our own checks run on its bad input, where it must fail |
 
 A stage runs again only when the content of one of its inputs changes.
+Detailed routing runs pass by pass: `ROUTE_PASSES=N` caps the passes, and
+`ROUTE_STOP_AT` (seconds since the epoch) ends the stage before a pass that
+would not finish by then; either way it writes `route.odb` and its DRC
+report. `make routed-picture` draws the routed block from the GDS.
 
 ## Layout of the repository
 
