@@ -474,7 +474,9 @@ vias up to M5                   resistive layers, under the crossbar and CRC
                                 columns where every bit switches at once
 total                  2.4%     the specification's limit at 1x power
 worst drop, each rail           VDD 1.52%, VSS 1.32% at 1.25x (estimate,
-                                run ``ir-place-w6``)
+                                run ``ir-place-w6``); on the routed block
+                                with the power-virus power, VDD 1.95%, VSS
+                                2.22% (estimate, run ``ir-route-4``)
 ====================== ======== ============================================
 
 The M8 and M9 share takes the largest part because a one-dimensional estimate
