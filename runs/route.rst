@@ -223,8 +223,9 @@ The next pass changes the router's input rather than its passes. M2 and M3
 are to give up more of their capacity at global route (0.65 and 0.45 in
 place of 0.5 and 0.25), so that fewer wires are planned on the layers that
 hold most violations, and the M1 spacing violations are to be looked up in
-the DRC report of a short routing run before the long one. Neither has been
-run yet.
+the DRC report of a short routing run before the long one. ``route-4``
+(below) ran the first with the wider M5 pitch, and looked up the M1
+violations in the report of its own routing.
 
 Global route with M5 straps every 10.8 um
 -----------------------------------------
