@@ -416,12 +416,53 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $out
 
-# buffer long scan wires and legalize
+# port buffers
+# Every port meets a buffer before any logic, as the functional ports do
+# from placement's buffer_ports. The stitch above joins the scan ports to
+# flops directly, and repair buffered only the long ones (route-4 left 7
+# scan ports without a buffer), so each scan port gets a buffer of its own
+# at the port. A dont_touch buffer would keep repair from buffering the long
+# wire to it (RSZ-3006), so the buffers are left free.
 set before [llength [$block getInsts]]
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc port_buffer {bterm name} {
+  global block port_master core
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    error "scan stitch: port [$bterm getName] has no net"
+  }
+  set inst [odb::dbInst_create $block $port_master $name]
+  set out [odb::dbNet_create $block "${name}_y"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [$net getITerms]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  port_buffer [$block findBTerm "scan_in\[$chain\]"] scan_in_buf_$chain
+  port_buffer [$block findBTerm "scan_out\[$chain\]"] scan_out_buf_$chain
+}
+puts "scan stitch: 32 scan port buffers"
+
+# buffer long scan wires and legalize
 estimate_parasitics -placement
 repair_design
 set added [expr {[llength [$block getInsts]] - $before}]
-puts "scan stitch: $added cells added by repair"
+puts "scan stitch: $added cells added by port buffers and repair"
 if {$added > 0} {
   detailed_placement
 }
