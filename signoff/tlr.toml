@@ -113,8 +113,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# In func, scan enable is held low and the scan pins carry no data; the
+# func SDC gives each chain's pins the interface budget of its clock, the
+# core domain's for chains 0 to 14 and the fabric's (1.1 ns) for chain 15,
+# so the core domain's budget is the bar for all of them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.366]
+output_ns = [0.0, 0.457]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
