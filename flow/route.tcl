@@ -1,8 +1,11 @@
 # Detailed routing of the globally routed database
 
 # The detailed router's result depends on its thread count, so the count is
-# fixed here rather than taken from the make command line.
-set_thread_count 8
+# fixed here rather than taken from the make command line. Twelve threads
+# took the first pass of route-4's database to 30% in 6.0 minutes against
+# 8.4 at eight, in 27.8 GB against 27.3, so the router's memory is mostly
+# the design's.
+set_thread_count 12
 read_db build/tlr/global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
