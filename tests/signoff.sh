@@ -41,13 +41,29 @@ fi
 bash tests/scan_shift.sh build/tlr/final.odb build/tlr/scan_chains.txt > build/signoff_run/scan_shift.log 2>&1 &
 shift_job=$!
 
+# The scripts that read only the final database run one after another
+# beside the sign-off command; their verdicts are counted after it.
+(
+    step xcheck bash tests/xcheck.sh
+    step clock_skew openroad -no_init -no_splash -exit tests/clock_skew.tcl
+    step slvt_share make slvt-share
+    step utilization make utilization
+) > build/signoff_run/beside.txt 2>&1 &
+beside_job=$!
+
 # The run's main figures go to runs/signoff.csv, which the record check of
 # the next run compares with.
 step signoff signoff_step signoff/tlr.toml -j $threads --record
-step xcheck bash tests/xcheck.sh
-step clock_skew openroad -no_init -no_splash -exit tests/clock_skew.tcl
-step slvt_share make slvt-share
-step utilization make utilization
+
+# These read the power table that the sign-off run wrote.
+wait $beside_job
+cat build/signoff_run/beside.txt
+passed=$((passed + $(grep -c '^PASS ' build/signoff_run/beside.txt)))
+failed=$((failed + $(grep -c '^FAIL ' build/signoff_run/beside.txt)))
+if [ "$(grep -cE '^(PASS|FAIL) ' build/signoff_run/beside.txt)" -ne 4 ]; then
+    failed=$((failed + 1))
+    echo "FAIL  beside: four verdicts expected in build/signoff_run/beside.txt"
+fi
 step macro_power make macro-power
 step ir make ir
 step own_faults make own-faults
