@@ -56,7 +56,7 @@ macros:
 
 # rtl/*.sv to build/tlr/synth.v
 synth: macros
-	$(call stage,synth,flow/config.mk $(RTL) $(MACRO_LIBS),$(BUILD)/synth.v,\
+	$(call stage,synth,flow/config.mk flow/synth_arrays.tcl $(RTL) $(MACRO_LIBS),$(BUILD)/synth.v,\
 	    $(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v,$(SYNTH_DONT_USE))
 
 # synth.v to floorplan.odb

@@ -28,6 +28,7 @@ export SYNTH_ARGS     = -noabc
 # unit can be counted apart.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_DIR)/flow/synth_arrays.tcl
 
 # SRAM macros, with the run-time Liberty copies that carry no power
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
