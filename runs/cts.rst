@@ -113,3 +113,41 @@ Run time (6 threads)    12.7 min
 parasitics, read 41.6 ps at SS, 36.4 at TT and 34.2 at FF, with insertion
 delays of 393 to 435 ps at SS. The latest sink at every corner is an SRAM
 clock pin (``u_lookup_b/g_bank[0]``).
+
+Skew on routed parasitics
+-------------------------
+
+On the routed block of ``route-4`` the core skew at SS grew from 41.6 ps to
+148.7 ps. The arrivals of the 21,777 clock pins at SS (``tests/clock_skew.tcl``
+on the extracted SPEF) are bunched, with 17,880 of them between 400 and
+440 ps, and the skew comes from the two tails::
+
+    356.9  u_lookup_a/g_bank[0..3].u_route/u_macro/clk   (the earliest, SRAM clock pins)
+    505.6  u_ingress/head_owner[30]$_DFF_P_/CLK           (the latest)
+    476 pins later than 470 ps: 311 u_ingress/in_data, 78 u_parser/parsed_key,
+           37 u_ingress/group_select, 47 u_ingress/head_owner and head_code
+
+The late pins are on the far branch of the register tree, whose long stage
+(``clkbuf_1_1_1_clk_regs``, 83.2 ps at SS) was longer once routed. Only 13 of
+the 476 sit behind a balance pad of their own, so the pads did not make them
+late. The port registers among them (``in_data``) are also what fails
+sign-off's port skew.
+
+We timed the same pins on ``route-4``'s global routes (SS only, after
+repair) to see whether the global routes can predict the routed clock.
+They can: the two agree with a correlation of 0.96, and the routed arrival
+is 18.1 ps earlier on average with a spread of 4.4 ps. The SRAM clock pins
+are the exception, 67 ps earlier when routed. Their buffers' nets then kept
+the macros' hierarchical names, which the SPEF read-back did not find
+(STA-1650), so they were timed without wires. The tree stage names them
+without the hierarchy since commit ec3ba0f, which ``route-5`` is the first
+routed run to use. On the global routes the skew was 98.2 ps, from an SRAM
+clock pin (413.6 ps) to ``head_owner[30]`` (511.9 ps).
+
+A second balance pass on the global routes, with the tree stage's own pad
+procedure, did not work. On ``route-4``'s global routes it placed 1,411
+pads, and the late arrival at SS went from 440.0 to 543.4 ps to 471.5 to
+684.1 ps, with setup at -147.6 ps (was -27.3) and hold at -67.9 ps (was
++4.6). The trial was stopped after that pass and nothing of it is in the
+flow. Why pads planned at 24 ps overshot by so much on global routes has
+not been found.
