@@ -145,9 +145,12 @@ routed run to use. On the global routes the skew was 98.2 ps, from an SRAM
 clock pin (413.6 ps) to ``head_owner[30]`` (511.9 ps).
 
 A second balance pass on the global routes, with the tree stage's own pad
-procedure, did not work. On ``route-4``'s global routes it placed 1,411
-pads, and the late arrival at SS went from 440.0 to 543.4 ps to 471.5 to
-684.1 ps, with setup at -147.6 ps (was -27.3) and hold at -67.9 ps (was
-+4.6). The trial was stopped after that pass and nothing of it is in the
-flow. Why pads planned at 24 ps overshot by so much on global routes has
-not been found.
+procedure, has not worked yet. On ``route-4``'s global routes it placed
+1,411 pads, and the late arrival at SS went from 440.0 to 543.4 ps to 471.5
+to 684.1 ps, with setup at -147.6 ps (was -27.3) and hold at -67.9 ps (was
++4.6). Incremental routing of the pads stopped with GRT-0183 (heap
+underflow in the maze router), so the trial routed the whole block again.
+That reroute alone, on the same database without pads, gave 440.0 to
+591.5 ps, -82.5 ps of setup and -59.6 ps of hold, so the trial mixes the
+pads with a different set of global routes and says little about the pads
+themselves. Nothing of it is in the flow.
