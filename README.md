@@ -63,11 +63,11 @@ level's own timing and there is no separate flat-timing step.
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
-also on an activity estimate, so they are estimates. `make ci` passed 6 of 6 checks in a clean clone with an empty HOME
-(commit ec3ba0f), in about 19 minutes beside the sign-off scripts of
-`route-4`: the flow to global placement took 886 s, the early sign-off run
-198 s and the floorplan check 30 s, with the function checks (279 s), the
-four-state simulation and the window-depth simulations (340 s) beside them.
+also on an activity estimate, so they are estimates. `make ci` passed 6 of 6
+checks in a clean clone with an empty HOME (commit 0f2d3d8) in 1,052 s: the
+flow to global placement took 874 s, the early sign-off run 155 s and the
+floorplan check 23 s, with the function checks (279 s), the four-state
+simulation and the window-depth simulations (314 s) beside them.
 
 ## What is open
 
@@ -86,12 +86,14 @@ In the order of the next pass (signoff/pending has each figure):
   (`tests/clock_skew.tcl`). The routed wires are longer than the global
   routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
   detailed route in this router, so it is not in the flow yet.
-- Sign-off's rtl check: 3,027 registers' next states differ from the RTL,
-  while the final netlist passes every bench run and is proved equal to the
-  synthesised one; the unmatched registers point to register matching, and
-  the cause is not found yet.
-- The scan ports' budgets in the func SDC (sdc) and their buffers
-  (electrical).
+- Sign-off's rtl check on a routed block. Synthesis had joined the words of
+  four register arrays, so the check could not pair their flops. With the
+  arrays mapped word by word (`flow/synth_arrays.tcl`) the check passes on
+  the post-synthesis netlist (runs/synthesis.rst); no routed run has used
+  it yet.
+- The scan ports' budgets (sdc) and buffers (electrical): the func entry of
+  the configuration and a buffer on every scan port are new, and `route-5`
+  is the first run to use them.
 - The kit's deck finds 14,591 LIG, M1 and V1 spacing markers, nearly all
   inside the scan flop `SDFHx1_ASAP7_75t_L`; sign-off does not judge those
   rules, but the cause is not known (runs/signoff.rst).
