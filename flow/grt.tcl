@@ -56,15 +56,16 @@ report_tns -max -digits 1
 # estimated from placement. Only the legalization after each repair is
 # inside incremental routing, which reroutes the nets it touched: with
 # repair itself inside, every change was rerouted at once, and hold repair
-# took about 25 minutes for 4,000 endpoints. Hold at FF lost 15 ps from
-# global to detailed route in route-4 (+4.6 to -10.3 ps), so hold is
-# repaired to a 20 ps margin.
+# took about 25 minutes for 4,000 endpoints. A 20 ps hold margin, tried
+# because hold at FF lost 15 ps from global to detailed route in route-4,
+# found 17,089 endpoints inside it (1,156 at 5 ps) and had not finished
+# after 50 minutes, so the margin stays at 5 ps.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup_margin 5 -hold_margin 20 -repair_tns 100
+repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair.rpt
