@@ -26,7 +26,7 @@ function     pass   design, bench, coverage, mutants; gatesim passes every
 size, equiv  pass   the final netlist is proved equal to the synthesised one
 rtl          fail   3,027 of 21,806 registers and 42 of 418 macro inputs
                     differ from the RTL; 138 RTL and 63 netlist registers
-                    have no partner; cause not found yet
+                    have no partner (cause below)
 crossings    pass   both modes
 placement,   pass
 macros, grid
@@ -74,6 +74,11 @@ synthesised one, so the mismatch lies between the RTL and the synthesised
 netlist as the check pairs their registers. Registers that it cannot pair
 leave the logic that they feed free, which would make its next states
 differ too; whether that explains all 1,731 has not been checked.
+
+The cause was found later in synthesis: the memory pass had joined the
+words of four register arrays, so their flops took names that the check
+paired wrongly or not at all. With the arrays mapped word by word, the
+check passes on the post-synthesis netlist (runs/synthesis.rst).
 
 DRC deck
 --------
