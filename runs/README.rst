@@ -5,37 +5,39 @@ Each row is a run that decided something. Figures at SS come from the flow's
 own reports with ideal clocks before the clock tree. IR figures rest on the
 typical-only SRAM models and on an activity estimate, so they are estimates.
 
-============================= ========== =========== ========= ======= ======== ===== ========== ==========================
-Run                           Stage      WNS clk     TNS clk   Hold    Overflow DRC   Cells      Area (cells, um2)
-============================= ========== =========== ========= ======= ======== ===== ========== ==========================
-``synth-w8``                  synthesis  --          --        --      --       --    77,495     12,800
-``synth-w6``                  synthesis  --          --        --      --       --    74,048     12,374
-``place-w6``                  placement  -8.2 ps     -8.2 ps   n/r     n/r      n/r   78,725     17,732 (53% of the core)
-``place-final``               placement  -13.2 ps    -13.2 ps  n/r     n/r      n/r   78,305     17,677 (53% of the core)
-``ir-place-w6``               placement  --          --        --      --       --    75,182     --
-``scan-w6``                   scan       --          --        --      --       --    --         --
-``ir-place-final``            placement  --          --        --      --       --    78,315     --
-``bench-gaps``                RTL bench  --          --        --      --       --    --         --
-``bench-final``               RTL bench  --          --        --      --       --    --         --
-``cts-old-stitch``            CTS        -57.6 ps    --        -30.2   n/r      n/r   --         19,858 (59% of the core)
-``cts-gate-stitch``           CTS        -61.3 ps    -708.3 ps +0.8    n/r      n/r   --         19,052 (57% of the core)
-``cts-final``                 CTS        +9.0 ps     0         -9.8    n/r      n/r   --         19,161 (57% of the core)
-``grt-probe``                 global rt. --          --        --      1,262    n/r   --         --
-``route-1``                   global rt. -446.5 ps   -67.1 ns  -134.9  0        n/r   --         --
-``place-routability``         global rt. -202.5 ps   --        -32.6   n/r      n/r   --         --
-``cts-frozen``                CTS        +3.5 ps     0         -0.0    n/r      n/r   --         18,900 (45% of the core)
-``grt-frozen``                global rt. -116.3 ps   --        -51.2   n/r      n/r   --         --
-``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r   90,684     19,136 (57% of the core)
-``route-3``                   global rt. +5.0 ps     0         +4.4    0        n/r   88,310     19,002 (46% of the core)
-``ir-place-m5``               placement  --          --        --      --       --    83,557     --
-``route-4``                   detailed   -76.6 ps    -2.41 ns  -10.3   0        6,116 90,764     19,209 (46% of the core)
-``ir-route-4``                final      --          --        --      --       --    846,927    --
-============================= ========== =========== ========= ======= ======== ===== ========== ==========================
+============================= ========== =========== ========= ======= ======== ====== ========== ==========================
+Run                           Stage      WNS clk     TNS clk   Hold    Overflow DRC    Cells      Area (cells, um2)
+============================= ========== =========== ========= ======= ======== ====== ========== ==========================
+``synth-w8``                  synthesis  --          --        --      --       --     77,495     12,800
+``synth-w6``                  synthesis  --          --        --      --       --     74,048     12,374
+``place-w6``                  placement  -8.2 ps     -8.2 ps   n/r     n/r      n/r    78,725     17,732 (53% of the core)
+``place-final``               placement  -13.2 ps    -13.2 ps  n/r     n/r      n/r    78,305     17,677 (53% of the core)
+``ir-place-w6``               placement  --          --        --      --       --     75,182     --
+``scan-w6``                   scan       --          --        --      --       --     --         --
+``ir-place-final``            placement  --          --        --      --       --     78,315     --
+``bench-gaps``                RTL bench  --          --        --      --       --     --         --
+``bench-final``               RTL bench  --          --        --      --       --     --         --
+``cts-old-stitch``            CTS        -57.6 ps    --        -30.2   n/r      n/r    --         19,858 (59% of the core)
+``cts-gate-stitch``           CTS        -61.3 ps    -708.3 ps +0.8    n/r      n/r    --         19,052 (57% of the core)
+``cts-final``                 CTS        +9.0 ps     0         -9.8    n/r      n/r    --         19,161 (57% of the core)
+``grt-probe``                 global rt. --          --        --      1,262    n/r    --         --
+``route-1``                   global rt. -446.5 ps   -67.1 ns  -134.9  0        n/r    --         --
+``place-routability``         global rt. -202.5 ps   --        -32.6   n/r      n/r    --         --
+``cts-frozen``                CTS        +3.5 ps     0         -0.0    n/r      n/r    --         18,900 (45% of the core)
+``grt-frozen``                global rt. -116.3 ps   --        -51.2   n/r      n/r    --         --
+``route-2``                   global rt. -102.2 ps   -1.88 ns  -19.6   0        n/r    90,684     19,136 (57% of the core)
+``route-3``                   global rt. +5.0 ps     0         +4.4    0        n/r    88,310     19,002 (46% of the core)
+``ir-place-m5``               placement  --          --        --      --       --     83,557     --
+``route-4``                   detailed   -76.6 ps    -2.41 ns  -10.3   0        6,116  90,764     19,209 (46% of the core)
+``ir-route-4``                final      --          --        --      --       --     846,927    --
+``route-5``                   detailed   -82.9 ps    -3.90 ns  -10.5   0        37,592 90,777     19,220 (46% of the core)
+============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
 placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen`` the global routes'
 before repair, ``route-2`` and ``route-3`` after repair, ``route-4`` the
-flow's own extraction of the routed block (DRC: the router's violations). The runs
+flow's own extraction of the routed block and ``route-5`` sign-off's
+(DRC: the router's violations; ``route-5`` had one routing pass). The runs
 are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the three CTS runs), route.rst and ir_route.rst.

@@ -317,6 +317,58 @@ The worst hold path runs from ``u_rewrite/rw_keep[1]`` into the window's
 write pointer. Both come from the routed wires being longer than the global
 routes: repair at global route saw -27.3 ps and +4.6 ps.
 
+``route-5``: make signoff in one piece
+---------------------------------------
+
+``route-5`` is the first ``make signoff`` from a clean checkout (commit
+9f8485d, cloned into an empty folder, ``ROUTE_PASSES=1``). Against
+``route-4`` it has the word-by-word mapping of register arrays in
+synthesis, a buffer on every scan port, the scan port budgets by mode in
+the configuration, the router on twelve threads and the sign-off scripts
+that read only the database running beside the sign-off command. Detailed
+routing was capped at one pass so that the whole run would end within the
+working day, so this run measures the flow and the sign-off on a block
+with many routing violations. A first attempt with a 20 ps hold margin at
+global route was stopped after 50 minutes of hold repair (17,089 endpoints
+inside the margin) and is not counted.
+
+The stages took, in seconds::
+
+    synth 294, floorplan 21, scan swap 36, pdn 146, place 785,
+    scan stitch 135, cts 637, grt 4,354, route 2,882, finish 343
+
+The stitch added the 32 scan port buffers and 115 repair buffers. The tree
+needed 568 pads and 5,271 hold buffers and ended at +10.1 ps of setup and
+-0.3 ps of hold on placement parasitics. Global routing again reached
+zero overflow, on 1,246 mm:
+
+================================ ============= =============
+Global route parasitics          before repair after repair
+================================ ============= =============
+Setup WNS at SS                  -253.2 ps     -31.3 ps
+Setup TNS                        -28.24 ns     -0.04 ns
+Hold WNS at FF                   -69.9 ps      +4.1 ps
+================================ ============= =============
+
+Repair added 644 buffers for slew (347 nets), 25 for setup and 2,430 for
+hold (985 endpoints). The one pass of detailed routing took 40.5 minutes
+on twelve threads (63.4 on eight in ``route-4``), with a peak of 39.6 GB,
+and left 37,592 violations, 4,220 of them shorts::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    882      0    447      0
+    EOL                  0   1184      0    235      0    493      0     60
+    Metal Spacing      858    662      0    991      0   1214      0    175
+    Recheck             60   6426      0   4486      0   1551      0    591
+    Short                0   1659     81    384     19   1524     38    229
+    eolKeepOut           0   9015      0    866      0   2435      0    291
+
+That is close to ``route-4``'s 36,149 after its first pass, so the pass
+count, not the changes above, sets the count. The routed wire came to
+1,057 mm with 1,242,266 vias. On its own extraction the finish stage read
+-82.9 ps of setup at SS (TNS -3.96 ns) and -8.5 ps of hold at FF (TNS
+-0.46 ns). The whole flow step of ``make signoff`` took 9,634 s.
+
 Hand-off views of ``route-4``
 -----------------------------
 

@@ -1,3 +1,78 @@
+Sign-off run of route-5
+=======================
+
+``route-5`` is the first ``make signoff`` from a clean checkout: commit
+9f8485d cloned into an empty folder and run as ``ROUTE_PASSES=1 make
+signoff`` on twelve router threads and eight elsewhere. It rebuilt every
+stage to GDS in 9,634 s (runs/route.rst), ran ``signoff run
+signoff/tlr.toml -j 8 --record`` in both modes at SS, TT and FF with the
+power-virus run as the power and IR input in 5,395 s, and our own scripts
+beside and after it. The whole run took 15,530 s (4.3 hours) and ended::
+
+    SIGNOFF FAIL tlr (not signed off): 19 passed; failed: rtl, sdc; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: 8 passed, 2 failed, 15530 s
+
+The rtl and sdc checks failed only on their pending rows. Every comparison
+of the rtl check passed on the routed block, with 64 points of
+``u_crc.remainder`` and ``u_egress.tx_crc_field`` resting on 64 random
+runs, and the sdc check passed all its budgets. Each check then reported
+that nothing failed under its row, and both rows are now removed. The lock
+check was not applicable because the clone had no locked limits beside it;
+``signoff lock`` in the working copy passed. The single routing pass leaves
+routing, drc and lvs far from clean, and those figures describe a block
+with unfinished wiring:
+
+============ ====== ==========================================================
+Check        Result Figures and findings
+============ ====== ==========================================================
+function     pass   design, bench, coverage, mutants (29/30 and 17/20);
+                    gatesim passes every bench run on both netlists
+size, equiv  pass   the final netlist is proved equal to the synthesised one
+rtl          fail   every comparison passed (21,813 registers proved, 64
+                    on random runs); the stale pending row failed
+structure    pass   crossings pass too
+placement    pass   90,777 cells, 46.20% of the core
+routing      open   22,802 router violations, 3,386 shorts; 1,057 mm of
+                    wire, 1,242,266 vias
+drc          open   1,141 violations of 15 judged rules in 94 of 470 windows
+                    (M4 spacing and bends, V4 and V5 spacing); 61,981
+                    markers in rules that stock blocks break too
+lvs          open   1,746 shorts
+power        pass   75.61 mW at TT (macros 22.10, clock 9.28, leakage 0.18)
+ir           pass   VDD 1.69% and VSS 2.05% at 1x, against 2.4%
+slack        open   setup -82.9 ps at SS in func (173 endpoints); hold
+                    -10.5 ps at FF (317 endpoints), -5.5 ps at SS; shift
+                    mode's setup met
+clocks       open   port register skew 46.6 ps against 45.7 (14 of 2,751);
+                    clock slew 52.1 ps, now within 60
+electrical   open   908 pins over the slew limit at SS (worst 666 ps, CRC);
+                    every scan port now meets a buffer
+sdc          fail   every budget passed, scan ports included; the stale
+                    pending row failed
+others       pass   macros, grid, corners, parasitics, constrained,
+                    exceptions, goals
+============ ====== ==========================================================
+
+Our own scripts on the same database:
+
+=================== ====== ===============================================
+Script              Result Figure
+=================== ====== ===============================================
+clock skew          FAIL   124.4 ps at SS, 99.6 at TT, 84.2 at FF (80)
+SLVT share          PASS   6.2% of 90,777 cells
+utilization         PASS   46.20% of the core
+macro power         PASS   22.000 mW
+IR at 1.25x         PASS   VDD 2.11% at (234.5, 92.6), VSS 2.56% at
+                           (255.7, 92.3), against 3%
+scan shift          PASS   16 of 16 chains
+four-state (xcheck) PASS   456 core and 167 fabric edges
+own faults          PASS   every own check failed on its bad input
+=================== ====== ===============================================
+
+The SRAM clock pins are no longer the earliest sinks, since their nets now
+keep their parasitics through the SPEF, and the skew went from 148.7 to
+124.4 ps at SS. It now spans the register tree itself (runs/cts.rst).
+
 Sign-off run of route-4
 =======================
 

@@ -20,17 +20,17 @@ the cyan area right of the middle. The placement by unit is in
 doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 `flow/layout_picture.py`).
 
-**Status: not signed off.** Run `route-4` (the flow of commit 10b8f36 from
-an empty build folder: `make grt`, `make route` with a stop time, then
-`make signoff`) reached a GDS for the first time: detailed routing stopped
-after two passes at its stop time with 6,116 violations. The whole `signoff
-run signoff/tlr.toml` on that GDS, in both modes at three corners, ended
-`SIGNOFF FAIL` with 19 checks passed (among them the bench on the final
-netlist, equivalence, power and IR) and rtl, routing, drc, lvs, slack,
-clocks, electrical and sdc failed (runs/signoff.rst); structure failed on a
-list that has since been corrected. Each miss stands in `signoff/pending`
-with its figure and cause. The whole pass took about 6.7 hours on eight
-threads (detailed routing 2.8, the sign-off command 1.85).
+**Status: not signed off.** Run `route-5` is the first `make signoff` from a
+clean checkout (commit 9f8485d, `ROUTE_PASSES=1 make signoff`): it rebuilt
+every stage to GDS, ran the whole `signoff run signoff/tlr.toml` in both
+modes at three corners, and ran our own scripts, in 15,530 s (4.3 hours;
+the flow 9,634 s, the sign-off command 5,395 s). Detailed routing was
+capped at one pass to fit that time, so 37,592 routing violations remain
+(6,116 after two passes in `route-4`). The sign-off run ended `SIGNOFF FAIL`
+with 19 checks passed, routing, drc, lvs, slack, clocks and electrical open
+in `signoff/pending`, and rtl and sdc failed only because their pending
+rows were no longer needed: both checks passed every comparison, and the
+rows are removed (runs/signoff.rst).
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -46,19 +46,19 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block (6,116 routing violations left): worst slack -76.6 ps, 122 endpoints, on beat 4's CRC path; +5.0 ps at global route in `route-3` | `route-4` |
-| Hold at FF | met | sign-off: -10.3 ps, 37 endpoints | `route-4` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block (one routing pass, 37,592 violations left): worst slack -82.9 ps, 173 endpoints; -31.3 ps after repair at global route | `route-5` |
+| Hold at FF | met | sign-off: -10.5 ps, 317 endpoints (-5.5 ps at SS, -2.1 ps at TT) | `route-5` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 73,716 cells at synthesis; 90,764 cells, 5,020 taps and 10 macros routed (window depth 6) | `route-4` |
-| Utilization at the outline | 46% | 46.17% of the core (19,208.5 um², `tests/utilization.tcl`) | `route-4` |
-| SLVT share | at most 28% of cells | 6.4% of 90,764 cells (`tests/slvt_share.tcl`) | `route-4` |
-| Core clock skew | 80 ps | 148.7 ps at SS, 119.1 at TT, 104.3 at FF on extracted parasitics (`tests/clock_skew.tcl`), earliest an SRAM clock pin; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-4` |
-| Power on the power virus | -- | 75.54 mW at TT (sign-off's power check, 22.09 mW of it in the macros) | `route-4` |
-| Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-4` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.95%, VSS 2.22% (`flow/ir.tcl`); sign-off's ir: 1.56% and 1.77% at 1x against 2.4% (estimates: typical-only SRAM models) | `ir-route-4` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`; 15 core chains of 1,451 or 1,452 flops, the fabric chain of 106) | `route-4` |
+| Size | about 50,000 instances, 10 macros | 73,809 cells at synthesis; 90,777 cells and 10 macros routed (window depth 6) | `route-5` |
+| Utilization at the outline | 46% | 46.20% of the core (`tests/utilization.tcl`) | `route-5` |
+| SLVT share | at most 28% of cells | 6.2% of 90,777 cells (`tests/slvt_share.tcl`) | `route-5` |
+| Core clock skew | 80 ps | 124.4 ps at SS, 99.6 at TT, 84.2 at FF on extracted parasitics (`tests/clock_skew.tcl`), from `u_lookup_b/result_type[1]` to `u_rewrite/rw_data[635]`; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-5` |
+| Power on the power virus | -- | 75.61 mW at TT (sign-off's power check, 22.10 mW of it in the macros) | `route-5` |
+| Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-5` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.11%, VSS 2.56% (`flow/ir.tcl`); sign-off's ir: 1.69% and 2.05% at 1x against 2.4% (estimates: typical-only SRAM models) | `route-5` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`; 15 core chains of 1,451 or 1,452 flops, the fabric chain of 106) | `route-5` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -73,27 +73,20 @@ simulation and the window-depth simulations (314 s) beside them.
 
 In the order of the next pass (signoff/pending has each figure):
 
-- Detailed routing: 6,116 violations after two passes in `route-4`, most of
-  them end-of-line keep-out on M2 and M4 between x = 125 and 400 um (the
-  crossbar, CRC and ingress), and 350 M1 spacing violations between the pins
-  of neighbouring cells. They make sign-off's routing, drc and lvs checks
-  fail (399 shorts, 295 judged DRC violations, 236 LVS shorts). Later passes
-  of the router and the density of that stretch are the next work
-  (runs/route.rst).
-- Timing on the routed block: -76.6 ps of setup (beat 4's CRC) and -10.3 ps
-  of hold, 934 pins over the slew limit at SS, port register skew of
-  79.4 ps against 45.7, and core clock skew of 148.7 ps at SS against 80
+- Detailed routing: 37,592 violations after the one pass of `route-5`
+  (6,116 after two passes in `route-4`), most of them end-of-line keep-out
+  and spacing on M2 and M4 between x = 125 and 400 um (the crossbar, CRC
+  and ingress), with M1 spacing between the pins of neighbouring cells.
+  They make sign-off's routing, drc and lvs checks fail. More passes, the
+  density of that stretch and cell padding are the next work
+  (runs/route.rst). The first pass took 40 minutes and about 40 GB on twelve
+  threads, so nothing large can run beside it.
+- Timing on the routed block: -82.9 ps of setup and -10.5 ps of hold,
+  908 pins over the slew limit at SS (CRC), port register skew of 46.6 ps
+  against 45.7, and core clock skew of 124.4 ps at SS against 80
   (`tests/clock_skew.tcl`). The routed wires are longer than the global
   routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
   detailed route in this router, so it is not in the flow yet.
-- Sign-off's rtl check on a routed block. Synthesis had joined the words of
-  four register arrays, so the check could not pair their flops. With the
-  arrays mapped word by word (`flow/synth_arrays.tcl`) the check passes on
-  the post-synthesis netlist (runs/synthesis.rst); no routed run has used
-  it yet.
-- The scan ports' budgets (sdc) and buffers (electrical): the func entry of
-  the configuration and a buffer on every scan port are new, and `route-5`
-  is the first run to use them.
 - The kit's deck finds 14,591 LIG, M1 and V1 spacing markers, nearly all
   inside the scan flop `SDFHx1_ASAP7_75t_L`; sign-off does not judge those
   rules, but the cause is not known (runs/signoff.rst).
