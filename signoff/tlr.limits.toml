@@ -80,3 +80,8 @@ max = 7.0
 [[goal]]
 figure = "bench_max_first_beat_latency"
 max = 12
+
+# outline frozen at RTL freeze: 46% utilization, 5:1, die 462.888 x 95.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 43993
