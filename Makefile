@@ -151,6 +151,9 @@ own-faults:
 	grep -q '^utilization: FAIL .* empty core' $(FAULTS)/utilization_empty_core.log
 	python3 tests/macro_power.py tests/cases/macro_power_tlr.tsv signoff/tlr.toml
 	! python3 tests/macro_power.py tests/faults/macro_power_kit_liberty.tsv signoff/tlr.toml
+	! VIOLATIONS_DB=$(FINAL_DB) VIOLATIONS_REPORT=tests/cases/route_violations_garbled.rpt \
+	    $(OPENROAD) flow/route_violations.tcl > $(FAULTS)/route_violations.log 2>&1
+	grep -H 'route violations: line 12 .* not understood' $(FAULTS)/route_violations.log
 	tclsh tests/faults/ir_power_table.tcl $(POWER_TSV) $(FAULTS)/ir_tables
 	for table in header number stranger short; do \
 	    ! IR_DB=$(FINAL_DB) IR_POWER_TSV=$(FAULTS)/ir_tables/$$table.tsv IR_OUTPUT=$(FAULTS)/ir_$$table \
@@ -183,6 +186,14 @@ grt: cts
 route: grt
 	$(call stage,route,flow/route.tcl $(BUILD)/global_route.odb,$(BUILD)/route.odb,\
 	    $(OPENROAD) flow/route.tcl)
+
+# the router's violations by layer and type, at pins or in the wiring, and
+# by column
+ROUTE_REPORT ?= $(BUILD)/route_drc.rpt
+.PHONY: route-violations
+route-violations:
+	VIOLATIONS_DB=$(BUILD)/global_route.odb VIOLATIONS_REPORT=$(ROUTE_REPORT) \
+	    $(OPENROAD) flow/route_violations.tcl | tee $(BUILD)/route_violations.txt
 
 # filler, final database, DEF and GDS
 finish: route
