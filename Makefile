@@ -151,12 +151,28 @@ own-faults:
 	grep -q '^utilization: FAIL .* empty core' $(FAULTS)/utilization_empty_core.log
 	python3 tests/macro_power.py tests/cases/macro_power_tlr.tsv signoff/tlr.toml
 	! python3 tests/macro_power.py tests/faults/macro_power_kit_liberty.tsv signoff/tlr.toml
+	! $(PYTHON_EXE) tests/cell_drc.py --cell SDFHx9_ASAP7_75t_L --out $(FAULTS)/cell_drc | tee $(FAULTS)/cell_drc_cell.log
+	grep -q '^cell drc: FAIL .* has no cell SDFHx9_ASAP7_75t_L' $(FAULTS)/cell_drc_cell.log
+	sed '/^m1 = input/d' $(KIT)/drc/asap7.lydrc > $(FAULTS)/cell_drc_no_m1.lydrc
+	! $(PYTHON_EXE) tests/cell_drc.py --deck $(FAULTS)/cell_drc_no_m1.lydrc --out $(FAULTS)/cell_drc | tee $(FAULTS)/cell_drc_deck.log
+	grep -q '^cell drc: FAIL the deck did not run to its end' $(FAULTS)/cell_drc_deck.log
 	tclsh tests/faults/ir_power_table.tcl $(POWER_TSV) $(FAULTS)/ir_tables
 	for table in header number stranger short; do \
 	    ! IR_DB=$(FINAL_DB) IR_POWER_TSV=$(FAULTS)/ir_tables/$$table.tsv IR_OUTPUT=$(FAULTS)/ir_$$table \
 	        $(OPENROAD) flow/ir.tcl > $(FAULTS)/ir_$$table.log 2>&1 || exit 1; \
 	    grep -H '^Error: .*IR: ' $(FAULTS)/ir_$$table.log; \
 	done
+
+# the kit's DRC deck on one cell, alone and in abutted rows; CELL_DRC_BLOCK
+# names a sign-off drc folder whose markers are then held against the cell's
+PYTHON_EXE ?= python3
+CELL_DRC_CELL ?= SDFHx1_ASAP7_75t_L
+CELL_DRC_BLOCK ?=
+CELL_DRC_DEF ?= $(BUILD)/final.def
+.PHONY: cell-drc
+cell-drc:
+	$(PYTHON_EXE) tests/cell_drc.py --cell $(CELL_DRC_CELL) --out build/cell_drc \
+	    $(if $(CELL_DRC_BLOCK),--block-drc $(CELL_DRC_BLOCK) --block-def $(CELL_DRC_DEF))
 
 # sign-off feed points on the bump straps
 power_sources: pdn
