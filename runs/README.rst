@@ -31,6 +31,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``route-4``                   detailed   -76.6 ps    -2.41 ns  -10.3   0        6,116  90,764     19,209 (46% of the core)
 ``ir-route-4``                final      --          --        --      --       --     846,927    --
 ``route-5``                   detailed   -82.9 ps    -3.90 ns  -10.5   0        37,592 90,777     19,220 (46% of the core)
+``scan-flop-drc``             DRC deck   --          --        --      --       --     --         --
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -40,4 +41,5 @@ flow's own extraction of the routed block and ``route-5`` sign-off's
 (DRC: the router's violations; ``route-5`` had one routing pass). The runs
 are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
-cts.rst (the three CTS runs), route.rst and ir_route.rst.
+cts.rst (the three CTS runs), route.rst, ir_route.rst and
+scan_flop_drc.rst.

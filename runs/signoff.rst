@@ -185,7 +185,8 @@ the layout parts from the deck:
   scan flop (21,758 instances, in both orientations). LIG lies below any
   layer the router draws, so these come from the cell's own layout or from
   its neighbours, not from the routing; which of the two has not been
-  found yet.
+  found yet. The cell's own layout gives the LIG and M1 markers, and the
+  router's via onto its CLK pin the V1 markers (scan_flop_drc.rst).
 - ``M4.S.5`` and ``M5.S.5`` (6,439): parallel run length on adjacent tracks,
   mostly between x = 125 and 350 um, where its own
   violations lie as well.

@@ -30,7 +30,11 @@ capped at one pass to fit that time, so 37,592 routing violations remain
 with 19 checks passed, routing, drc, lvs, slack, clocks and electrical open
 in `signoff/pending`, and rtl and sdc failed only because their pending
 rows were no longer needed: both checks passed every comparison, and the
-rows are removed (runs/signoff.rst).
+rows are removed (runs/signoff.rst). Of the deck's markers in rules that
+sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's
+layout of the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and
+the V1.S.4 markers come from the router's via onto its CLK pin
+(runs/scan_flop_drc.rst).
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -87,9 +91,6 @@ In the order of the next pass (signoff/pending has each figure):
   (`tests/clock_skew.tcl`). The routed wires are longer than the global
   routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
   detailed route in this router, so it is not in the flow yet.
-- The kit's deck finds 14,591 LIG, M1 and V1 spacing markers, nearly all
-  inside the scan flop `SDFHx1_ASAP7_75t_L`; sign-off does not judge those
-  rules, but the cause is not known (runs/signoff.rst).
 - IR hot-spot fixes and their before-and-after record: the drop on the
   power-virus power is within the limit (runs/ir_route.rst), and the
   fixes wait for clean routing.
