@@ -293,6 +293,7 @@ estimate_parasitics -placement
 repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
 
 # detailed placement
+set_placement_padding -global -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -107,6 +107,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+set_placement_padding -global -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 foreach inst [$block getInsts] {

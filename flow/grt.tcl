@@ -60,6 +60,7 @@ report_tns -max -digits 1
 # because hold at FF lost 15 ps from global to detailed route in route-4,
 # found 17,089 endpoints inside it (1,156 at 5 ps) and had not finished
 # after 50 minutes, so the margin stays at 5 ps.
+set_placement_padding -global -right 1
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -87,13 +87,24 @@ proc check_supplies {} {
 check_supplies
 
 # global placement
-# Wirelength-driven at a bin density above the core utilization, so that the
-# bit columns spread along the strip. The timing-driven mode runs
-# repair_design inside, which stalls on the unbuffered scan enable. In plain
-# mode the CRC trees packed so tightly that the global route went round them,
-# clock nets included, and missed setup by 397 ps and hold by 117 ps. The
-# routability-driven mode left them room: -203 and -33 ps on the same route.
-global_placement -density 0.60 -routability_driven
+# The timing-driven mode runs repair_design inside, which stalls on the
+# unbuffered scan enable. In plain mode the CRC trees packed so tightly that
+# the global route went round them, clock nets included, and missed setup by
+# 397 ps and hold by 117 ps. The routability-driven mode left them room: -203
+# and -33 ps on the same route.
+#
+# The macro zone takes a quarter of the core and few cells, so the
+# datapath's share of the rows is well above the core's 46%. At a bin
+# density of 0.60, cells filled 57 to 70% of the rows between x = 130 and
+# 390 um and a quarter east of that, and 94% of route-5's violations after
+# the first routing pass lay between x = 125 and 400 um, half of them within 0.1 um of
+# a pin. A density of 0.50 spreads the datapath over the whole length of its
+# pins. Every cell also keeps one free site on its right, because the
+# router's vias on the pins of two abutting cells broke M1 spacing and M2
+# end-of-line rules (858 M1 spacing violations in route-5). The padding
+# holds in every later legalization.
+set_placement_padding -global -right 1
+global_placement -density 0.50 -pad_right 1 -routability_driven
 write_db build/tlr/global_place.odb
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     exit

@@ -464,6 +464,7 @@ repair_design
 set added [expr {[llength [$block getInsts]] - $before}]
 puts "scan stitch: $added cells added by port buffers and repair"
 if {$added > 0} {
+  set_placement_padding -global -right 1
   detailed_placement
 }
 check_placement -verbose

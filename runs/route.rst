@@ -369,6 +369,101 @@ count, not the changes above, sets the count. The routed wire came to
 -82.9 ps of setup at SS (TNS -3.96 ns) and -8.5 ps of hold at FF (TNS
 -0.46 ns). The whole flow step of ``make signoff`` took 9,634 s.
 
+Where the first pass leaves its violations
+------------------------------------------
+
+``flow/route_violations.tcl`` (``make route-violations``) sorts the router's
+report by layer and type, counts a violation as pin access when it lies
+within 0.1 um of a pin of one of the signal nets it names, and counts it by
+column of 10 um. The router writes at most 10,000 entries of a type, so on
+route-5's first pass it read 31,631 of the 37,592::
+
+    layer  type                              pin     wire
+    M1     Metal_Spacing                     858        0
+    M2     Lef58EolKeepOut                  6833      426
+    M2     Recheck                          2661     2347
+    M2     Short                            1469      190
+    M3     Recheck                          1847     1534
+    M4     Lef58EolKeepOut                   334     1503
+    M4     Short                             153     1371
+    M4     Metal_Spacing                     111     1103
+    route violations: 31631, 17809 (56.3%) within 0.1 um of a pin of their nets
+
+On M1 and M2 the violations are nearly all at pins. On M4 and above they lie
+in the wiring. By column, 29,788 (94%) lie between x = 125 and 400 um, with
+1,000 to 2,000 in each 10 um from x = 150 to 320 um, and under 260 in each
+column east of x = 400 um. The cell area per column on route-5's
+global-route database follows the same shape::
+
+    x (um)          0-120    130-320    330-390    400-440
+    cells / rows    1-16%    55-70%     48-57%     23-28%
+    pins / um2      0.1-7    18-23      16-18      7-8
+
+The macro zone takes a quarter of the core and holds few cells, so the core's
+46% says little about the datapath. At a bin density of 0.60 the placer
+filled the rows over the middle of the data pins to 60% and more before the
+tree and repair, and left the east end of the strip at a quarter.
+
+Spread placement (``spread-1``)
+-------------------------------
+
+``spread-1`` is ``make grt`` and then ``make route`` (``ROUTE_PASSES=2``) on
+the RTL and flow of commit 47b132e with the placement change below, which
+was committed afterwards unchanged. Global placement runs at a bin density of
+0.50 instead of 0.60, and every cell keeps one free site on its right in
+global and every detailed placement (``set_placement_padding -global -right
+1``), so that no two cells abut. The datapath then fills its rows evenly:
+
+=============================== ============== ==============
+Placed database                 route-5        spread-1
+=============================== ============== ==============
+cells / rows, x = 140 to 390 um 45 to 62%      41 to 50%
+cells / rows, x = 400 to 440 um 21 to 26%      27 to 41%
+placement WNS at SS (ideal)     -0.6 ps        +0.4 ps
+=============================== ============== ==============
+
+The tree and global route, against route-5:
+
+=================================== ============== ==============
+Figure                              route-5        spread-1
+=================================== ============== ==============
+clk late arrival at SS, after tree  392.6-463.9 ps 404.3-532.2 ps
+pads after balancing                568            1,511
+hold buffers in the tree stage      5,271          6,697
+after the tree, setup / hold        +10.1 / -0.3   +6.9 / -3.3
+global route overflow               0              0
+wire before repair                  1,246 mm       1,366 mm
+M2 / M3 / M4 usage                  48 / 42 / 47%  59 / 50 / 53%
+before repair, setup / hold         -253.2 / -69.9 -262.1 / -66.2
+repair buffers, slew / setup / hold 644 / 25 /     448 / 70 /
+                                    2,430          1,544
+after repair, setup / hold          -31.3 / +4.1   -13.8 / +4.3
+wire after repair                   1,040 mm       1,150 mm
+global route stage                  4,354 s        3,397 s
+=================================== ============== ==============
+
+Spreading costs 10% more wire, most of it on M2 to M4, and widens the
+tree's arrival range, since every gated subtree now spans more of the
+strip. Repair then has fewer slew and hold misses to mend, and the stage
+ends 17.5 ps closer to setup in 16 minutes less.
+
+The first routing pass ran on twelve threads beside other jobs. The global
+out-of-memory killer stopped it after 90% of the pass at 39.4 GB, so there
+is no final count. The router's progress lines against route-5's at the
+same points::
+
+    done            30%     60%     80%     90%
+    route-5         8,662  16,695  20,713  20,713
+    spread-1        7,860  15,332  18,982  18,982
+
+That is 8 to 9% fewer, so the pin density is not the main cause of the
+first pass's count. The pass kept route-5's memory profile (29.1 GB at
+30% against 27.7, 38.1 GB at 90% against 37.3). A run with
+``MALLOC_ARENA_MAX=2``, to see whether the growth is the allocator's, was
+still in pin access after 25 minutes (6 minutes without it) and was
+stopped, so the cause of the router's memory is not known. Detailed
+routing must run alone on this machine.
+
 Hand-off views of ``route-4``
 -----------------------------
 
