@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: all macros synth floorplan scan_swap pdn place scan_stitch cts ci-flow clean
+.PHONY: all macros synth floorplan scan_swap pdn place ir_fix scan_stitch cts ir_clock ci-flow clean
 
 all: finish
 
@@ -88,6 +88,28 @@ scan_stitch: place
 cts: scan_stitch
 	$(call stage,cts,flow/cts.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/scan_stitch.odb,$(BUILD)/cts.odb,\
 	    $(OPENROAD) flow/cts.tcl)
+
+# IR hot-spot fix on the placed database: the activity estimate, the drop
+# map before, the straps and vias of flow/ir_fix.tcl, and the map after.
+# The stage stops if the drop before the fix is over the limit already,
+# since that needs a denser grid in flow/pdn.tcl, not local straps.
+IR_FIX := $(BUILD)/ir_fix
+IR_FIX_INPUTS := flow/ir_fix.tcl flow/ir_power.tcl flow/ir.tcl flow/ir_map.py constraints/tlr_func.sdc $(MACRO_LIBS)
+ir_fix: place
+	$(call stage,ir_fix,$(IR_FIX_INPUTS) $(BUILD)/place.odb,$(BUILD)/ir_fix.odb,\
+	    IR_INPUT=$(BUILD)/place.odb IR_OUTPUT=$(IR_FIX) $(OPENROAD) flow/ir_power.tcl && \
+	    IR_DB=$(BUILD)/place.odb IR_POWER_TSV=$(IR_FIX)/estimate.tsv IR_OUTPUT=$(IR_FIX)/before $(OPENROAD) flow/ir.tcl && \
+	    FIX_INPUT=$(BUILD)/place.odb FIX_MAP=$(IR_FIX)/before FIX_OUTPUT=$(BUILD)/ir_fix.odb $(OPENROAD) flow/ir_fix.tcl && \
+	    IR_DB=$(BUILD)/ir_fix.odb IR_POWER_TSV=$(IR_FIX)/estimate.tsv IR_OUTPUT=$(IR_FIX)/after $(OPENROAD) flow/ir.tcl)
+
+# clock buffers out of the hot spots, the same way on the clock tree
+IR_CLOCK := $(BUILD)/ir_clock
+ir_clock: cts
+	$(call stage,ir_clock,$(IR_FIX_INPUTS) $(BUILD)/cts.odb,$(BUILD)/ir_clock.odb,\
+	    IR_INPUT=$(BUILD)/cts.odb IR_OUTPUT=$(IR_CLOCK) $(OPENROAD) flow/ir_power.tcl && \
+	    IR_DB=$(BUILD)/cts.odb IR_POWER_TSV=$(IR_CLOCK)/estimate.tsv IR_OUTPUT=$(IR_CLOCK)/before $(OPENROAD) flow/ir.tcl && \
+	    FIX_STEP=clock FIX_INPUT=$(BUILD)/cts.odb FIX_MAP=$(IR_CLOCK)/before FIX_OUTPUT=$(BUILD)/ir_clock.odb $(OPENROAD) flow/ir_fix.tcl && \
+	    IR_DB=$(BUILD)/ir_clock.odb IR_POWER_TSV=$(IR_CLOCK)/estimate.tsv IR_OUTPUT=$(IR_CLOCK)/after $(OPENROAD) flow/ir.tcl)
 
 # CI runs the flow through global placement (pdn.odb to global_place.odb),
 # which stops on an unconstrained endpoint, a constraint that matches
@@ -137,6 +159,27 @@ ir-estimate:
 	IR_INPUT=$(BUILD)/place.odb IR_OUTPUT=$(BUILD)/ir_estimate $(OPENROAD) flow/ir_power.tcl 2>&1 | tee $(BUILD)/ir_estimate/power.log
 	IR_DB=$(BUILD)/place.odb IR_POWER_TSV=$(BUILD)/ir_estimate/estimate.tsv IR_OUTPUT=$(BUILD)/ir_estimate \
 	    $(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir_estimate/ir.log
+
+# Both fix steps laid over a copy of a routed database (FINAL_DB) with its
+# power-virus power (POWER_TSV), for the IR record: the new M6 and M7
+# shapes are not routed around, so the copies are never routed or signed
+# off. The clock step takes the fillers out of its copy, and their rows out
+# of the power table.
+IR_ROUTED := build/ir_fix_routed
+.PHONY: ir-fix-routed
+ir-fix-routed:
+	mkdir -p $(IR_ROUTED)
+	IR_DB=$(FINAL_DB) IR_POWER_TSV=$(POWER_TSV) IR_OUTPUT=$(IR_ROUTED)/before \
+	    $(OPENROAD) flow/ir.tcl 2>&1 | tee $(IR_ROUTED)/before.log
+	FIX_OVERLAY=1 FIX_INPUT=$(FINAL_DB) FIX_MAP=$(IR_ROUTED)/before FIX_OUTPUT=$(IR_ROUTED)/straps.odb \
+	    $(OPENROAD) flow/ir_fix.tcl 2>&1 | tee $(IR_ROUTED)/fix_straps.log
+	IR_DB=$(IR_ROUTED)/straps.odb IR_POWER_TSV=$(POWER_TSV) IR_OUTPUT=$(IR_ROUTED)/straps \
+	    $(OPENROAD) flow/ir.tcl 2>&1 | tee $(IR_ROUTED)/straps.log
+	FIX_STEP=clock FIX_OVERLAY=1 FIX_INPUT=$(IR_ROUTED)/straps.odb FIX_MAP=$(IR_ROUTED)/straps FIX_OUTPUT=$(IR_ROUTED)/clock.odb \
+	    $(OPENROAD) flow/ir_fix.tcl 2>&1 | tee $(IR_ROUTED)/fix_clock.log
+	awk -F'\t' 'NR == 1 || $$2 !~ /^FILLER/' $(POWER_TSV) > $(IR_ROUTED)/power_without_fillers.tsv
+	IR_DB=$(IR_ROUTED)/clock.odb IR_POWER_TSV=$(IR_ROUTED)/power_without_fillers.tsv IR_OUTPUT=$(IR_ROUTED)/clock \
+	    $(OPENROAD) flow/ir.tcl 2>&1 | tee $(IR_ROUTED)/clock.log
 
 # each of these scripts must fail on its bad input
 own-faults:
