@@ -148,6 +148,32 @@ macro-power:
 power-run:
 	signoff run signoff/tlr.toml --only power -j $(NUM_CORES) --out build/signoff/tlr.power
 
+# The power-virus run as sign-off's power check saw it: the share of cell
+# pins that its activity annotated, toggles per clk cycle on the cell
+# outputs of the CRC, crossbar, egress and window and on the data ports,
+# and the share of cycles in which each lookup pipe reads a route bank.
+ACTIVITY_DIR ?= build/signoff/tlr
+.PHONY: workload-activity
+workload-activity:
+	awk 'FILENAME ~ /power\.log$$/ && /^PINS / { pins = $$2 } \
+	FILENAME ~ /unannotated\.txt$$/ { left++ } \
+	FILENAME ~ /activity\.tcl$$/ && /^set "::so::activity\(/ { \
+	    name = $$2; sub(/^"::so::activity\(/, "", name); sub(/\)"$$/, "", name); gsub(/\\/, "", name); \
+	    rate = $$3; sub(/^\{/, "", rate); duty = $$4; sub(/\}$$/, "", duty); \
+	    if (name == "clk") hertz = rate / 2; \
+	    if (name ~ /\.u_route\.u_macro\.ce_in$$/) { pipe = name; sub(/\..*/, "", pipe); reads[pipe] += duty }; \
+	    unit = ""; \
+	    if (name ~ /^(rx|tx)_data\[/) unit = substr(name, 1, 7); \
+	    else if (name ~ /^u_(crc|xbar|egress|window)\./ && name ~ /\.(Y|QN|Q|CON|SN)$$/) { unit = name; sub(/\..*/, "", unit) }; \
+	    if (unit != "") { if (!(unit in count)) units++; count[unit]++; total[unit] += rate; if (rate == 0) still[unit]++ } } \
+	END { \
+	    if (pins == 0 || hertz == 0 || units < 6) { print "workload activity: no pin count, clk or unit in the inputs"; exit 1 }; \
+	    printf "annotated pins: %d of %d, %.2f%%\n", pins - left, pins, 100 * (pins - left) / pins; \
+	    printf "clk: %.5f GHz\n", hertz / 1e9; \
+	    for (unit in count) printf "%-9s %6d outputs, %.3f toggles per cycle, %d never toggle\n", unit, count[unit], total[unit] / count[unit] / hertz, still[unit]; \
+	    for (pipe in reads) printf "%s reads a route bank in %.3f of the cycles\n", pipe, reads[pipe] }' \
+	    $(ACTIVITY_DIR)/power/power.log $(ACTIVITY_DIR)/power/unannotated.txt $(ACTIVITY_DIR)/activity/activity.tcl
+
 # static IR drop at 1.25 times the power-virus power, with the drop map
 ir:
 	mkdir -p $(BUILD)/ir
