@@ -21,9 +21,9 @@ proc um {value} {
 
 # drop map
 # Both files come from flow/ir.tcl on this same database. A map of another
-# placement would put the fix in the wrong places, so the map and the
-# database must hold the same instances. Fillers, taps and macros are not
-# taken as hot cells.
+# placement would put the fix in the wrong places, so the map must list
+# exactly the instances that the database joins to each supply. Fillers,
+# taps and macros are not taken as hot cells.
 set supply_volts 0.7
 set hot_share 0.8
 set instances {}
@@ -34,6 +34,10 @@ set hot {}
 foreach net_name {VDD VSS} {
   if {[$block findNet $net_name] eq "NULL"} {
     error "IR fix: $database has no net $net_name"
+  }
+  set joined {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    dict set joined [string map {\\ {}} [[$iterm getInst] getName]] 1
   }
   set file $drop_map/$net_name.voltage.csv
   if {![file readable $file]} {
@@ -58,8 +62,8 @@ foreach net_name {VDD VSS} {
     if {![string is double -strict $volts] || ![string is double -strict $x] || ![string is double -strict $y]} {
       error "IR fix: unreadable line in $file: $line"
     }
-    if {![dict exists $instances $name]} {
-      error "IR fix: $file names $name, which $database lacks"
+    if {![dict exists $joined $name]} {
+      error "IR fix: $file names $name, which $database lacks or leaves off $net_name"
     }
     set inst [dict get $instances $name]
     dict set seen $name 1
@@ -68,13 +72,17 @@ foreach net_name {VDD VSS} {
     lappend points [list $drop [expr {round($x * $units)}] [expr {round($y * $units)}] $inst]
   }
   close $stream
-  if {[dict size $seen] != [dict size $instances]} {
-    error "IR fix: $file covers [dict size $seen] of the [dict size $instances] instances of $database"
+  if {[dict size $seen] != [dict size $joined]} {
+    error "IR fix: $file covers [dict size $seen] of the [dict size $joined] instances on $net_name in $database"
+  }
+  if {[dict size $joined] < [dict size $instances]} {
+    puts "IR fix: [expr {[dict size $instances] - [dict size $joined]}] instances of $database are not joined to $net_name and not in the map"
   }
   set worst [lindex [lsort -real -decreasing -index 0 $points] 0 0]
   if {$worst <= 0.0} {
     error "IR fix: $file shows no drop on $net_name"
   }
+  dict set worst_of $net_name $worst
   set count 0
   foreach point $points {
     if {[lindex $point 0] >= $hot_share * $worst} {
@@ -121,78 +129,79 @@ if {$wired > 0 && !$overlay} {
   error "IR fix: $database has $wired routed signal nets, and the fix belongs before routing (FIX_OVERLAY=1 lays it over a copy for the IR record only)"
 }
 
+# grid shapes
+# Each entry is {net x0 y0 x1 y1} in database units.
+proc straps {layer_name} {
+  set found {}
+  foreach net_name {VDD VSS} {
+    foreach wire [[$::block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+        lappend found [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    error "IR fix: $::database has no supply straps on $layer_name"
+  }
+  return $found
+}
+set m1 [straps M1]
+set m5 [straps M5]
+set m6 [straps M6]
+set m7 [straps M7]
+set m8 [straps M8]
+
+# The most common strap size on a layer is the core grid's.
+proc common_size {shapes index} {
+  set counts {}
+  foreach shape $shapes {
+    lassign $shape net x0 y0 x1 y1
+    dict incr counts [expr {$index == 0 ? $x1 - $x0 : $y1 - $y0}]
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+set m5_width [common_size $m5 0]
+set m6_height [common_size $m6 1]
+set m7_width [common_size $m7 0]
+set m8_height [common_size $m8 1]
+
+# Distance between neighbouring straps of one net, taken from the core
+# grid's straps, which run the whole length or height of the core. The
+# macro grid's M5 straps have the same width but a pitch of their own.
+proc net_pitch {shapes index size} {
+  set longest 0
+  foreach shape $shapes {
+    lassign $shape net x0 y0 x1 y1
+    set length [expr {$index == 0 ? $y1 - $y0 : $x1 - $x0}]
+    if {$net eq "VDD" && $length > $longest} {
+      set longest $length
+    }
+  }
+  set centres {}
+  foreach shape $shapes {
+    lassign $shape net x0 y0 x1 y1
+    if {$net ne "VDD"} continue
+    if {$index == 0 && $x1 - $x0 == $size && $y1 - $y0 == $longest} {
+      lappend centres [expr {$x0 + $x1}]
+    } elseif {$index == 1 && $y1 - $y0 == $size && $x1 - $x0 == $longest} {
+      lappend centres [expr {$y0 + $y1}]
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  set steps {}
+  foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
+    lappend steps [expr {($b - $a) / 2}]
+  }
+  if {[llength $steps] == 0} {
+    error "IR fix: fewer than two whole VDD straps to take a pitch from"
+  }
+  return [lindex [lsort -integer $steps] [expr {[llength $steps] / 2}]]
+}
+set m5_pitch [net_pitch $m5 0 $m5_width]
+set m8_pitch [net_pitch $m8 1 $m8_height]
+
 if {$step eq "straps"} {
-
-  # grid shapes
-  # Each entry is {net x0 y0 x1 y1} in database units.
-  proc straps {layer_name} {
-    set found {}
-    foreach net_name {VDD VSS} {
-      foreach wire [[$::block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
-          lappend found [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    if {[llength $found] == 0} {
-      error "IR fix: $::database has no supply straps on $layer_name"
-    }
-    return $found
-  }
-  set m5 [straps M5]
-  set m6 [straps M6]
-  set m7 [straps M7]
-  set m8 [straps M8]
-
-  # The most common strap size on a layer is the core grid's.
-  proc common_size {shapes index} {
-    set counts {}
-    foreach shape $shapes {
-      lassign $shape net x0 y0 x1 y1
-      dict incr counts [expr {$index == 0 ? $x1 - $x0 : $y1 - $y0}]
-    }
-    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  }
-  set m5_width [common_size $m5 0]
-  set m6_height [common_size $m6 1]
-  set m7_width [common_size $m7 0]
-  set m8_height [common_size $m8 1]
-
-  # Distance between neighbouring straps of one net, taken from the core
-  # grid's straps, which run the whole length or height of the core. The
-  # macro grid's M5 straps have the same width but a pitch of their own.
-  proc net_pitch {shapes index size} {
-    set longest 0
-    foreach shape $shapes {
-      lassign $shape net x0 y0 x1 y1
-      set length [expr {$index == 0 ? $y1 - $y0 : $x1 - $x0}]
-      if {$net eq "VDD" && $length > $longest} {
-        set longest $length
-      }
-    }
-    set centres {}
-    foreach shape $shapes {
-      lassign $shape net x0 y0 x1 y1
-      if {$net ne "VDD"} continue
-      if {$index == 0 && $x1 - $x0 == $size && $y1 - $y0 == $longest} {
-        lappend centres [expr {$x0 + $x1}]
-      } elseif {$index == 1 && $y1 - $y0 == $size && $x1 - $x0 == $longest} {
-        lappend centres [expr {$y0 + $y1}]
-      }
-    }
-    set centres [lsort -integer -unique $centres]
-    set steps {}
-    foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
-      lappend steps [expr {($b - $a) / 2}]
-    }
-    if {[llength $steps] == 0} {
-      error "IR fix: fewer than two whole VDD straps to take a pitch from"
-    }
-    return [lindex [lsort -integer $steps] [expr {[llength $steps] / 2}]]
-  }
-  set m5_pitch [net_pitch $m5 0 $m5_width]
-  set m8_pitch [net_pitch $m8 1 $m8_height]
 
   # grid vias
   # The new vias copy the ones that pdngen made for the same strap sizes,
@@ -456,17 +465,59 @@ if {$step eq "straps"} {
   # A clock buffer draws tens of times the current of a flop through a few
   # um of the thin M1 and M2 rails, so one that stands among hot cells adds
   # its own drop to theirs. The core is cut into 2 um tiles, and the tiles
-  # that hold a hot cell, with the tiles around them, become placement
-  # blockages for one detailed placement in which every other cell is held.
-  # Tree buffers inside them move to the nearest free sites outside, at
-  # least one tile away from any hot cell, and the blockages go again.
+  # that hold a cell at 90% of the worst drop or more, with the tiles
+  # around them, become placement blockages for one detailed placement in
+  # which every other cell is held. Tree buffers inside them move to the
+  # nearest free sites outside, and the blockages go again. The share is
+  # higher than for the straps so that only the worst spots, and a few
+  # percent of the tree, are touched.
+  set clock_share 0.9
   set tile [expr {2 * $units}]
   set hot_tiles {}
   foreach point $hot {
     lassign $point net drop x y
+    if {$drop < $clock_share * [dict get $worst_of $net]} continue
     foreach dx {-1 0 1} {
       foreach dy {-1 0 1} {
         dict set hot_tiles [list [expr {$x / $tile + $dx}] [expr {$y / $tile + $dy}]] 1
+      }
+    }
+  }
+
+  # Rail ends that reach past the last M5 strap of their net, beside the
+  # macros, hang from a single via stack. A buffer moved there raised the
+  # drop of its row from 10.9 to 16.4 mV on a routed copy of route-5, so
+  # every tile with rail more than half an M5 pitch from a via stack is
+  # blocked as well.
+  set weak_tiles {}
+  foreach rail $m1 {
+    lassign $rail net x0 y0 x1 y1
+    set stacks {}
+    foreach strap $m5 {
+      lassign $strap strap_net a0 b0 a1 b1
+      if {$strap_net eq $net && $a1 > $x0 && $a0 < $x1 && $b0 <= $y0 && $b1 >= $y1} {
+        lappend stacks [expr {($a0 + $a1) / 2}]
+      }
+    }
+    set reach [expr {$m5_pitch / 2}]
+    set bare {}
+    set from $x0
+    foreach stack [lsort -integer $stacks] {
+      if {$stack - $reach > $from} {
+        lappend bare [list $from [expr {$stack - $reach}]]
+      }
+      set from [expr {max($from, $stack + $reach)}]
+    }
+    if {$x1 > $from} {
+      lappend bare [list $from $x1]
+    }
+    set rows [list [expr {$y0 / $tile}] [expr {$y1 / $tile}]]
+    foreach span $bare {
+      lassign $span left right
+      for {set column [expr {$left / $tile}]} {$column * $tile < $right} {incr column} {
+        foreach row $rows {
+          dict set weak_tiles [list $column $row] 1
+        }
       }
     }
   }
@@ -493,7 +544,7 @@ if {$step eq "straps"} {
   if {$tree == 0} {
     error "IR fix: $database has no clock tree yet; the clock step belongs after the clock tree stage"
   }
-  puts "IR fix: [dict size $buffers] of $tree clock buffers stand in [dict size $hot_tiles] hot tiles"
+  puts "IR fix: [dict size $buffers] of $tree clock buffers stand in [dict size $hot_tiles] hot tiles, [dict size $weak_tiles] tiles on bare rail ends are kept free"
 
   if {[dict size $buffers] > 0} {
 
@@ -511,7 +562,7 @@ if {$step eq "straps"} {
       }
     }
     set blockages {}
-    foreach key [dict keys $hot_tiles] {
+    foreach key [dict keys [dict merge $hot_tiles $weak_tiles]] {
       lassign $key column row
       lappend blockages [odb::dbBlockage_create $block [expr {$column * $tile}] [expr {$row * $tile}] \
         [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}]]
