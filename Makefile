@@ -151,7 +151,7 @@ power-run:
 # The power-virus run as sign-off's power check saw it: the share of cell
 # pins that its activity annotated, toggles per clk cycle on the cell
 # outputs of the CRC, crossbar, egress and window and on the data ports,
-# and the share of cycles in which each lookup pipe reads a route bank.
+# and the share of cycles in which each lookup pipe reads its tables.
 ACTIVITY_DIR ?= build/signoff/tlr
 .PHONY: workload-activity
 workload-activity:
@@ -162,6 +162,7 @@ workload-activity:
 	    rate = $$3; sub(/^\{/, "", rate); duty = $$4; sub(/\}$$/, "", duty); \
 	    if (name == "clk") hertz = rate / 2; \
 	    if (name ~ /\.u_route\.u_macro\.ce_in$$/) { pipe = name; sub(/\..*/, "", pipe); reads[pipe] += duty }; \
+	    if (name ~ /\.u_part\.u_macro\.ce_in$$/) { pipe = name; sub(/\..*/, "", pipe); parts[pipe] = duty }; \
 	    unit = ""; \
 	    if (name ~ /^(rx|tx)_data\[/) unit = substr(name, 1, 7); \
 	    else if (name ~ /^u_(crc|xbar|egress|window)\./ && name ~ /\.(Y|QN|Q|CON|SN)$$/) { unit = name; sub(/\..*/, "", unit) }; \
@@ -171,7 +172,7 @@ workload-activity:
 	    printf "annotated pins: %d of %d, %.2f%%\n", pins - left, pins, 100 * (pins - left) / pins; \
 	    printf "clk: %.5f GHz\n", hertz / 1e9; \
 	    for (unit in count) printf "%-9s %6d outputs, %.3f toggles per cycle, %d never toggle\n", unit, count[unit], total[unit] / count[unit] / hertz, still[unit]; \
-	    for (pipe in reads) printf "%s reads a route bank in %.3f of the cycles\n", pipe, reads[pipe] }' \
+	    for (pipe in reads) printf "%s reads a route bank in %.3f of the cycles and its partition table in %.3f\n", pipe, reads[pipe], parts[pipe] }' \
 	    $(ACTIVITY_DIR)/power/power.log $(ACTIVITY_DIR)/power/unannotated.txt $(ACTIVITY_DIR)/activity/activity.tcl
 
 # static IR drop at 1.25 times the power-virus power, with the drop map
