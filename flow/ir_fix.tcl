@@ -1,4 +1,4 @@
-# IR hot-spot fix: supply straps and vias, or clock buffers, moved by the drop map
+# IR hot-spot fix from the drop map: supply straps and vias, or clock buffers moved
 
 set_thread_count $::env(NUM_CORES)
 set step [expr {[info exists ::env(FIX_STEP)] ? $::env(FIX_STEP) : "straps"}]
@@ -486,7 +486,7 @@ if {$step eq "straps"} {
 
   # Rail ends that reach past the last M5 strap of their net, beside the
   # macros, hang from a single via stack. A buffer moved there raised the
-  # drop of its row from 10.9 to 16.4 mV on a routed copy of route-5, so
+  # drop of its row from 5.2 to 16.4 mV on a routed copy of route-5, so
   # every tile with rail more than half an M5 pitch from a via stack is
   # blocked as well.
   set weak_tiles {}
