@@ -1,0 +1,247 @@
+IR hot-spot fix
+===============
+
+We ran the two steps of ``flow/ir_fix.tcl`` (commit d06ef1a) on copies of
+``route-5``'s databases, which the flow of commit 9f8485d made. The flow
+files have not changed since, so the stages before the fix were taken over
+with their checksums and did not run again.
+
+================== ====================================== ====================================
+Run                Database and power                     Command
+================== ====================================== ====================================
+``ir-fix-place``   placed, activity estimate (80 mW)      ``make ir_fix NUM_CORES=3``
+``ir-fix-cts``     clock tree, activity estimate (80 mW)  ``make ir_clock NUM_CORES=3``
+``ir-fix-route-5`` final, sign-off's power-virus power    ``make ir-fix-routed NUM_CORES=3``
+                   (75.61 mW)                             with ``FINAL_DB`` and ``POWER_TSV``
+                                                          naming copies of route-5's files
+================== ====================================== ====================================
+
+Every drop below is taken at 1.25 times the power, against 21.0 mV (3% of
+0.7 V). The figures rest on the typical-only SRAM models, and those of the
+first two runs also on the activity estimate, so all are estimates.
+
+The power virus
+---------------
+
+The IR input of sign-off and of ``make ir`` is the bench's ``workload`` run
+between ``power_window_start_ns`` and ``power_window_end_ns``, flits 40 to
+280 of 300. Every flit carries 14 fields, in three packings (eight fields in
+beat 0 and six in beat 1, 14 fields in beats 3 and 4, and 14 at random
+places). The link layer offers a beat in every cycle, the switch core
+takes each beat at once and returns its credit one cycle later, no table is
+written, and all payload and idle slots are random. The run measures 7.000 cycles a flit. So the workload
+needed no change. ``make workload-activity`` on route-5's power check
+(commit 52d97ab) shows that it is a peak load::
+
+    annotated pins: 345152 of 345152, 100.00%
+    clk: 1.09409 GHz
+    u_xbar      8786 outputs, 0.213 toggles per cycle, 288 never toggle
+    rx_data     1024 outputs, 0.356 toggles per cycle, 0 never toggle
+    u_crc       8465 outputs, 0.367 toggles per cycle, 0 never toggle
+    tx_data     1024 outputs, 0.358 toggles per cycle, 0 never toggle
+    u_egress    2286 outputs, 0.351 toggles per cycle, 24 never toggle
+    u_window    7193 outputs, 0.287 toggles per cycle, 16 never toggle
+    u_lookup_b reads a route bank in 1.000 of the cycles and its partition table in 1.000
+    u_lookup_a reads a route bank in 1.000 of the cycles and its partition table in 1.000
+
+Random beats in five cycles of seven toggle a bit 5/14 = 0.357 times a
+cycle, which is what the data ports show. The CRC outputs come out a little
+above that, and the egress register follows the ports. Each pipe enables
+one route bank in every cycle of the window and reads its partition table in
+every cycle. The macros draw 2.5 and 1.0 mW on top of their Liberty's zero
+power.
+
+Where the drop gathered
+-----------------------
+
+``route-5`` (``make ir`` on its final database) read::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      14.80      2.11      1.69       4.88  ( 234.5,  92.6)  u_crc/wire2397
+    VSS      17.90      2.56      2.05       5.31  ( 255.7,  92.3)  u_egress/tx_body[9]$_DFF_P_
+
+The hot spots of that map, each with its cause:
+
+============================ ========== ===============================================
+Place (um)                   Drop       Cause
+============================ ========== ===============================================
+north edge, x 200 to 275     VSS 17.9,  egress register and CRC at 4 to 5 times the
+                             VDD 14.8   average power density, in the 3.2 um band
+                                        above the last M6 pair; the VSS point also
+                                        stands over the north VDD bump of column 5,
+                                        where the column's M9 is VDD only
+north edge of the macro      VDD 13.6   the BUFx12 that clocks route bank 1, in the
+zone, (26.5, 92.6)                      top row of its channel, 2.2 um of rail from
+                                        the channel's M5 pair (20 uW, 34 times the
+                                        mean cell)
+x 240 to 280, y 60 to 70     VSS 14.7   CRC and rewrite cells at five times the
+                                        average density, 16% of it clock buffers
+(47, 48)                     VSS 12.9   counters on rails that start past the last M5
+                                        strap beside the partition macro, fed from
+                                        one end over about 10 um
+south edge, x 200 to 300     VSS 10.7   ingress register under the rx pins, the
+                                        weaker band: the south edge has an M6 pair
+                                        0.4 um from it
+============================ ========== ===============================================
+
+The densities come from sign-off's power table summed over 10 x 4 um tiles
+(cells only, 1.29 W/mm² on average). The placed database with the activity
+estimate shows the same north-edge spots (``ir-fix-place`` before the fix:
+VDD 10.59 mV at (223.9, 92.6), VSS 12.27 mV at (255.7, 92.3)).
+
+To see which part of the grid carries that drop, we raised the resistance
+of one group of layers by 20% at a time on the placed database (a scratch
+copy of ``flow/ir.tcl`` with a ``setResistance`` line) and took five times
+the change at each worst point:
+
+================== ============== ==============
+Layers             VDD (mV)       VSS (mV)
+================== ============== ==============
+M8 and M9          2.60           3.10
+V7 and V8          0.25           0.25
+M5                 2.10           2.40
+M6                 0.90           1.50
+M7                 0.85           0.80
+V5 and V6          0.35           0.35
+M1 to M4           1.45           1.80
+V1 to V4           1.75           1.70
+sum                10.25          11.90
+worst drop         10.59          12.27
+================== ============== ==============
+
+M5 takes the largest single part. The top rows reach the last M6 pair
+through 3.2 um of 0.12 um M5, so the fix shortens that run rather than
+adding M8 or M9. Lowering M8 and M9 by a quarter, as 33% of each layer per
+rail in place of 25% would, lowered the worst points by only 0.8 mV on
+VSS and 0.6 mV on VDD.
+
+The fix
+-------
+
+A cell is hot at 80% of the worst drop on its rail. ``make ir_fix`` runs
+after placement: it takes the activity estimate and the drop map of the
+placed database, adds the straps and vias, and maps the drop again. Where
+hot cells stand in a band that the M6 pairs leave open at a long edge, the
+outermost pair is repeated 2.816 um (44 tracks) further out, 0.4 um from the
+edge, over each hot stretch and one M5 pitch beyond it. Each copy gets vias
+to the M5 and M7 straps of its net, and the VDD M7 straps, which stopped at
+the last M6 pair, are lengthened to it. Wherever M8 crosses an M5 strap of
+its own net within one M8 pitch of a hot cell, a stack of vias with M6 and
+M7 pads on their tracks joins the two::
+
+    IR fix: north edge strap VDD on M6, x 13.9 to 37.6, y 92.160 to 92.448 um
+    IR fix: north edge strap VSS on M6, x 13.9 to 37.6, y 91.776 to 92.064 um
+    IR fix: north edge strap VDD on M6, x 189.8 to 275.3, y 92.160 to 92.448 um
+    IR fix: north edge strap VSS on M6, x 189.8 to 275.3, y 91.776 to 92.064 um
+    IR fix: 4 edge straps, 10 M7 straps lengthened, 51 vias to them
+    IR fix: 65 via stacks from M8 to M5, 0 crossings left for lack of room
+    IR fix: M6 takes 72.2 um2 more, 0.173% of the core
+    IR fix: M7 takes 52.6 um2 more, 0.126% of the core
+
+``make ir_clock`` runs after the clock tree. With the power of the 249 clock
+buffers near hot cells of the routed map left out, the drop after the
+straps would have fallen from 12.78 to 11.23 mV on VDD and from 13.71 to
+11.34 mV on VSS, so the buffers are worth moving. The step blocks the 2 um
+tiles around every cell at 90% of the worst drop and the rail ends that
+reach more than half an M5 pitch past a via stack, holds every other cell,
+and lets detailed placement move the tree buffers out. The rail ends are
+blocked because a first version moved a BUFx8 onto one beside the partition
+macro, and the drop of that row rose from 5.2 to 16.4 mV::
+
+    IR fix: 174 of 3636 clock buffers stand in 177 hot tiles, 104 tiles on bare rail ends are kept free
+    IR fix: clock buffers moved 4.2 um on average, 10.2 um at most
+
+Results
+-------
+
+=================== ==================== ==================== ====================
+Run and state       VDD worst (mV)       VSS worst (mV)       Worst VDD, VSS (%)
+=================== ==================== ==================== ====================
+``ir-fix-place``    10.59 (223.9, 92.6)  12.27 (255.7, 92.3)  1.51, 1.75
+before
+after the straps    10.02 (138.3, 68.3)  10.06 (138.6, 68.6)  1.43, 1.44
+``ir-fix-cts``      10.61 (22.6, 92.6)   10.56 (170.4, 78.8)  1.52, 1.51
+before
+after the clock     10.39 (22.6, 89.9)   10.04 (255.7, 92.3)  1.48, 1.43
+step
+``ir-fix-route-5``  14.80 (234.5, 92.6)  17.90 (255.7, 92.3)  2.11, 2.56
+before
+after the straps    12.78 (26.5, 92.6)   13.71 (268.4, 68.6)  1.83, 1.96
+after the clock     12.23 (22.6, 89.9)   12.31 (278.0, 44.3)  1.75, 1.76
+step
+=================== ==================== ==================== ====================
+
+On the placed database the worst points move from the north edge to two
+parser clock gates at (138, 68), where the estimate puts the switching
+power of each gated net of fewer than 100 pins into the gate itself. The
+tree of ``route-5`` has no such spot. ``ir-fix-cts`` starts from route-5's
+tree, which was built without the straps, so its worst VSS point after the
+clock step is the north-edge one that the straps remove.
+
+On the routed copy the north-edge spots over the egress register and the
+CRC are gone after the straps. The worst points are then clock buffers: the
+BUFx12 of route bank 1 at the north edge of the macro zone (VDD) and a tree
+buffer among CRC cells (VSS). The clock step moves 18 buffers by 3.3 um on
+average. After it the worst VDD point is the BUFx12 of route bank 0, moved
+2.7 um down from the top row, and the worst VSS point a tree buffer of the
+rewrite unit that stood outside the blocked tiles. Both rails end at 1.4%
+of the supply at 1x, against sign-off's 2.4%.
+
+The maps of the routed copy before and after both steps, drawn by
+``flow/ir_map.py`` in ``make ir-fix-routed`` (the copy after the clock step
+has no fillers, so its map shows the empty sites dark):
+
+.. image:: ../doc/images/ir_fix_before.png
+
+.. image:: ../doc/images/ir_fix_after.png
+
+What the fix costs
+------------------
+
+On the placed database the fix adds 0.17% of the core's area on M6 and 0.13%
+on M7, in the edge straps, the lengthened M7 straps and the pads of the
+stacks, and nothing on M1 to M5. Laid over route-5's routed wires, the new
+M6 shapes overlap 235 signal wire pieces and vias, and the new M7 shapes
+41, which the router would have to route around. Under the two edge straps
+alone lie 67 M6 wire pieces of 59 nets, 19 of them in the CRC and the egress
+unit.
+
+Bad inputs
+----------
+
+``flow/ir_fix.tcl`` stopped on each of these inputs: the drop map of the
+placed database with the clock tree database, a routed database without
+``FIX_OVERLAY``, a missing map, the clock step on the placed database and
+an unknown step::
+
+    Error: ir_fix.tcl, 95 IR fix: build/tlr/ir_fix/before/VDD.voltage.csv names u_rewrite/wire2275, which build/route5/cts.odb lacks or leaves off VDD
+    Error: ir_fix.tcl, 130 IR fix: build/route5/final.odb has 92211 routed signal nets, and the fix belongs before routing (FIX_OVERLAY=1 lays it over a copy for the IR record only)
+    Error: ir_fix.tcl, 95 IR fix: no drop map build/faults_ir/none/VDD.voltage.csv
+    Error: ir_fix.tcl, 591 IR fix: build/tlr/place.odb has no clock tree yet; the clock step belongs after the clock tree stage
+    Error: ir_fix.tcl, 11 IR fix: FIX_STEP is straps or clock, not buffers
+
+``make workload-activity`` on an empty activity file stopped with ``no pin
+count, clk or unit in the inputs``.
+
+What was not checked
+--------------------
+
+- Timing before and after cannot be measured without routing a design that
+  carries the fix, and no detailed routing was run. The clock step moves
+  5% of the tree buffers by 4.2 um on average, which changes their wires
+  and so the skew, and the straps take M6 and M7 tracks at the north edge,
+  where 59 of route-5's nets ran.
+- The new shapes have not been through the kit's deck or the router's
+  checker. They keep the grid's widths, track grid and via definitions, and
+  72 nm from other supply shapes on M6 and M7.
+- The stages are not in the main chain. ``scan_stitch`` still reads
+  ``place.odb`` and ``grt`` reads ``cts.odb``, so no database of the chain
+  has both steps, and the routed figures come from copies with the fix laid
+  over them.
+- In ``cts.odb`` the 5,279 hold buffers that repair adds after the last
+  ``global_connect`` of the clock tree stage are not joined to VDD and VSS
+  until the final stage, so the drop map of that database leaves out their
+  0.88 mW. ``flow/ir.tcl`` does not notice this.
+- The hot shares (80% for the straps, 90% for the clock step) were set on
+  route-5 alone. At 80% the clock step moved 936 of 3,636 buffers on the
+  estimate, which we judged too many.
