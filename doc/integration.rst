@@ -17,7 +17,8 @@ outline                    a 5:1 strip, estimated 380 x 76 to 410 x 82 um
 outline, first placement   core 406.84 x 82.08 um, die 411.16 x 86.40 um;
                            set at RTL freeze, not yet declared
 power, power virus, TT     80 mW per copy (estimate), 22 mW of it in macros
-power, measured            not yet measured on the power-virus activity
+power, measured            75.6 mW per copy at TT on the power virus,
+                           22.1 mW of it in macros (run ``route-5``)
 signal layers              M1 to M7
 supply layers              M8 and M9, supply pins on M9 only
 ========================== ===============================================
@@ -180,26 +181,28 @@ SPEF        parasitics extracted from the final layout, one     ``make views``
 SDC         constraints of the func and shift modes             ``make views``
 =========== =================================================== ==============
 
-The power-virus IR map of each rail comes from the sign-off IR analysis and
-is handed over with these views. Figures that rest on the SRAM macros' typical
-timing model are estimates.
+The power-virus IR map goes with these views. ``make ir`` draws it from the
+final database and the instance power of sign-off's power check, at 1.25
+times the power-virus power: ``ir.png`` shows the drop of both rails over
+the die, and ``VDD.voltage.csv`` and ``VSS.voltage.csv`` give the voltage at
+every instance. Figures that rest on the SRAM macros' typical timing model
+are estimates.
 
-IR drop share
--------------
+IR drop budget
+--------------
 
-The specification limits the block's static drop to 2.4% of the supply at
-the power-virus power (3% at 1.25 times that power), measured from its
-M9 supply pins with the bumps as sources. At the top level the drops of the
-levels add. The top-level grid owner's share is the drop from the chip's
-supply down to those pins, and the chip's limit must cover that share and the
-block's together. The block's share is its measured worst drop on each rail.
-As the specification stands, the block's limit is the whole 3%, which leaves
-the top only the drop in the bumps themselves. A larger top-level share needs
-a tighter block limit, agreed in the specification.
+The block's limit is the specification's: a static drop of at most 3% of the
+supply on each rail at 1.25 times the power-virus power, which is 2.4% at
+the power-virus power itself (``ir_drop_pct`` = 2.4 in the locked limits).
+It holds for this block, whose grid is fed directly by the bumps over it.
+The project has one level, so the budget is not shared inside it. The
+analysis starts at the M9 strap segments under the bumps, so the drop in the
+package and the bumps lies outside it.
 
-====================== =====================
-Rail                   Block's worst drop
-====================== =====================
-VDD                    1.52% at 1.25x (estimate, placement)
-VSS                    1.32% at 1.25x (estimate, placement)
-====================== =====================
+====== ====================================== ==============================
+Rail   Worst drop at 1.25x, routed block      With the hot-spot fix
+       (run ``route-5``)                      (estimate, ``ir-fix-route-5``)
+====== ====================================== ==============================
+VDD    2.11% at (234.5, 92.6) um              1.75% at (22.6, 89.9) um
+VSS    2.56% at (255.7, 92.3) um              1.76% at (278.0, 44.3) um
+====== ====================================== ==============================

@@ -473,10 +473,11 @@ rails (M1, M2) and     0.5%     short runs between M5 straps, but the most
 vias up to M5                   resistive layers, under the crossbar and CRC
                                 columns where every bit switches at once
 total                  2.4%     the specification's limit at 1x power
-worst drop, each rail           VDD 1.52%, VSS 1.32% at 1.25x (estimate,
-                                run ``ir-place-w6``); on the routed block
-                                with the power-virus power, VDD 1.95%, VSS
-                                2.22% (estimate, run ``ir-route-4``)
+worst drop, each rail           on the routed block with the power-virus
+                                power, VDD 2.11%, VSS 2.56% at 1.25x (run
+                                ``route-5``); VDD 1.75%, VSS 1.76% with the
+                                hot-spot fix laid over a copy of it
+                                (estimate, run ``ir-fix-route-5``)
 ====================== ======== ============================================
 
 The M8 and M9 share takes the largest part because a one-dimensional estimate
@@ -485,16 +486,49 @@ ohm a square, gives J R e² / 2 = 3.2 mV (0.5%) at e = 32 um. A stock-density
 grid reads several times the limit at the ends and corners, so we size the
 grid from an IR analysis with these bump sources on the first placed design,
 before routing, and keep that record in runs/. Hot spots are expected at the
-ends, over the crossbar and CRC columns and along the clock trunk. We clear
-them with added straps and vias and by spreading clock buffers, without losing
-timing.
+ends, over the crossbar and CRC columns and along the clock trunk.
 
-At the top level the drops of the levels add. The drop in the block is
-measured from its M9 supply pins, so the drop from each bump down to those
-pins belongs to the top-level grid owner. The limit of the chip must be
-divided between the two, and the share of the block is its measured worst drop
-from the run recorded in runs/. As the specification stands, the block's limit
-is the whole 3%, so the top-level share is only what the bumps themselves add.
+The power in the analysis is that of the bench's workload run over its
+steady window, the power virus. Every flit carries 14 fields, the flits
+follow each other with no gap, both lookup pipes read a route bank in every
+cycle, and the payload is random. Each 256x32 macro draws 2.5 mW and each
+64x28 macro 1.0 mW on top of the cells. On ``route-5`` that activity
+annotated every cell pin. The data ports toggled 0.356 times a cycle, which
+is what random beats in five cycles of seven give (5/7 x 1/2), and the CRC
+outputs 0.367 times.
+
+On ``route-5`` the drop gathered along the north edge over the egress
+register and the CRC, which sit under the tx pins and draw about five times
+the average power density. pdngen lays the M6 pairs from the south edge at
+5.4 um, so the last pair stops 3.2 um short of the north edge, and the top
+twelve rows reach M6 only through the thin M5 straps. The next worst points
+were clock buffers: the BUFx12 that clocks each route bank stands in the top
+row of its channel and draws as much as 34 average cells. We clear these
+spots in two steps of ``flow/ir_fix.tcl``, each driven by the drop map of the
+database it changes. A cell counts as hot at 80% of the worst drop on its
+rail.
+
+- After placement (stage ``ir_fix``), the outermost M6 pair is repeated next
+  to the north edge over each hot stretch of that band, with vias to the M5
+  and M7 straps of its net, and a stack of vias joins M8 to M5 wherever the
+  two cross within one M8 pitch (8 um) of a hot cell. This takes 0.17% of
+  the core's area on M6 and 0.13% on M7.
+- After the clock tree (stage ``ir_clock``), tree buffers within 2 um of a
+  cell at 90% of the worst drop move to the nearest free sites outside,
+  but never onto a rail end that reaches past the last M5 strap of its net.
+  About 5% of the tree moves, a few um each.
+
+On a copy of ``route-5`` the two steps lower the worst drop from 2.11% to
+1.75% on VDD and from 2.56% to 1.76% on VSS at 1.25 times the power-virus power
+(estimate, run ``ir-fix-route-5``). Their effect on timing is not known
+until a design with them is routed.
+
+The limit, ``ir_drop_pct`` = 2.4 in the locked limits, is the
+specification's 3% at 1.25 times the power-virus power, for this block,
+whose grid is fed directly by the bumps over it. The project has one level,
+so the budget is not shared inside it. The drop in the package and the bumps
+lies outside the block's analysis, which starts at the M9 strap segments
+under the bumps.
 
 Size
 ----
