@@ -195,7 +195,7 @@ The block's limit is the specification's: a static drop of at most 3% of the
 supply on each rail at 1.25 times the power-virus power, which is 2.4% at
 the power-virus power itself (``ir_drop_pct`` = 2.4 in the locked limits).
 It holds for this block, whose grid is fed directly by the bumps over it.
-The project has one level, so the budget is not shared inside it. The
+The project has one level, so the budget is not divided inside it. The
 analysis starts at the M9 strap segments under the bumps, so the drop in the
 package and the bumps lies outside it.
 

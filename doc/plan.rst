@@ -526,7 +526,7 @@ until a design with them is routed.
 The limit, ``ir_drop_pct`` = 2.4 in the locked limits, is the
 specification's 3% at 1.25 times the power-virus power, for this block,
 whose grid is fed directly by the bumps over it. The project has one level,
-so the budget is not shared inside it. The drop in the package and the bumps
+so the budget is not divided inside it. The drop in the package and the bumps
 lies outside the block's analysis, which starts at the M9 strap segments
 under the bumps.
 
