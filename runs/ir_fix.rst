@@ -236,8 +236,10 @@ What was not checked
   72 nm from other supply shapes on M6 and M7.
 - The stages are not in the main chain. ``scan_stitch`` still reads
   ``place.odb`` and ``grt`` reads ``cts.odb``, so no database of the chain
-  has both steps, and the routed figures come from copies with the fix laid
-  over them.
+  has both steps. The routed figures come from a copy with the fix laid
+  over it, placed from the routed map: there the edge straps span x 11.8 to
+  37.3 and 199.8 to 277.2 um with 25 stacks, where the placed map gave 13.9
+  to 37.6 and 189.8 to 275.3 um with 65 stacks.
 - In ``cts.odb`` the 5,279 hold buffers that repair adds after the last
   ``global_connect`` of the clock tree stage are not joined to VDD and VSS
   until the final stage, so the drop map of that database leaves out their
