@@ -297,6 +297,10 @@ set_placement_padding -global -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+# Hold buffers from the repair above get their supply pins here; without
+# it they stay unconnected until the finish stage, and a drop analysis of
+# this database leaves their power out.
+global_connect
 write_db build/tlr/cts.odb
 
 # reports

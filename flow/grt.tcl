@@ -88,5 +88,7 @@ report_wire_length -global_route -summary
 # repair can only jump layers, and normally finds nothing to do.
 repair_antennas -jumper_only -iterations 5
 check_antennas
+# supply pins of the buffers that repair added
+global_connect
 write_db build/tlr/global_route.odb
 
