@@ -81,19 +81,26 @@ In the order of the next pass (signoff/pending has each figure):
   (6,116 after two passes in `route-4`), most of them end-of-line keep-out
   and spacing on M2 and M4 between x = 125 and 400 um (the crossbar, CRC
   and ingress), with M1 spacing between the pins of neighbouring cells.
-  They make sign-off's routing, drc and lvs checks fail. More passes, the
-  density of that stretch and cell padding are the next work
-  (runs/route.rst). The first pass took 40 minutes and about 40 GB on twelve
-  threads, so nothing large can run beside it.
+  They make sign-off's routing, drc and lvs checks fail. Of the 31,631
+  that the router's report lists, 56% lie at a pin of their own nets, nearly
+  all on M1 and M2, and those on M4 and above lie in the wiring
+  (`make route-violations`, runs/route.rst). A spread placement (`spread-1`,
+  now the flow's) cut the first pass's count by 8 to 9% at the points where
+  it could be compared, for 10% more wire. The first pass takes 40 minutes
+  and about 40 GB on twelve threads; why the router needs that much memory
+  is not known, and nothing large can run beside it.
 - Timing on the routed block: -82.9 ps of setup and -10.5 ps of hold,
   908 pins over the slew limit at SS (CRC), port register skew of 46.6 ps
   against 45.7, and core clock skew of 124.4 ps at SS against 80
   (`tests/clock_skew.tcl`). The routed wires are longer than the global
   routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
   detailed route in this router, so it is not in the flow yet.
-- IR hot-spot fixes and their before-and-after record: the drop on the
-  power-virus power is within the limit (runs/ir_route.rst), and the
-  fixes wait for clean routing.
+- IR hot-spot fixes: the drop on the power-virus power is within the
+  limit (runs/ir_route.rst). The fix stages `ir_fix` (straps and via stacks
+  after placement) and `ir_clock` (clock buffers out of the hot tiles after
+  the tree) exist and were measured on copies of `route-5`'s databases
+  (runs/ir_fix.rst), but the main chain does not read their databases yet,
+  because their new M6 and M7 shapes have not been routed around.
 - Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
@@ -113,6 +120,10 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | `make handoff` | the views for integration from the final database: GDS, LEF, netlists, SPEF, SDC by mode and Liberty by corner, each read back |
 | `make ir`, `make picture` | the IR drop at 1.25 times the power-virus power with its map (after sign-off's power check), the layout picture |
 | `make clock-skew`, `make slvt-share`, `make utilization`, `make macro-power`, `make scan-shift` | our own checks on the final database, one at a time |
+| `make route-violations` | the router's violations by layer and type, at pins or in the wiring, and by 10 um column |
+| `make cell-drc` | the kit's DRC deck on the scan flop's own layout, alone and in abutted rows |
+| `make ir_fix`, `make ir_clock`, `make ir-fix-routed` | the IR fix stages on the placed and tree databases, and both laid over a copy of the final database for the record |
+| `make workload-activity` | the power-virus run's annotated-pin share, toggle rates by unit and lookup read rates, from sign-off's power check |
 | `make own-faults`, `make handoff-faults` | each of our own checks run on its bad input, where it must fail |
 
 A stage runs again only when the content of one of its inputs changes.
