@@ -32,6 +32,11 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``ir-route-4``                final      --          --        --      --       --     846,927    --
 ``route-5``                   detailed   -82.9 ps    -3.90 ns  -10.5   0        37,592 90,777     19,220 (46% of the core)
 ``scan-flop-drc``             DRC deck   --          --        --      --       --     --         --
+``ir-fix-place``              IR fix     --          --        --      --       --     --         --
+``ir-fix-cts``                IR fix     --          --        --      --       --     --         --
+``ir-fix-route-5``            IR fix     --          --        --      --       --     --         --
+``spread-1``                  global rt. -13.8 ps    --        +4.3    0        n/r    --         --
+``spread-2``                  global rt. -63.8 ps    -0.60 ns  -0.1    0        n/r    92,424     --
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -41,5 +46,5 @@ flow's own extraction of the routed block and ``route-5`` sign-off's
 (DRC: the router's violations; ``route-5`` had one routing pass). The runs
 are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
-cts.rst (the three CTS runs), route.rst, ir_route.rst and
-scan_flop_drc.rst.
+cts.rst (the three CTS runs), route.rst (also ``spread-1`` and ``spread-2``,
+after repair), ir_route.rst, ir_fix.rst and scan_flop_drc.rst.

@@ -464,6 +464,44 @@ still in pin access after 25 minutes (6 minutes without it) and was
 stopped, so the cause of the router's memory is not known. Detailed
 routing must run alone on this machine.
 
+Repeat of the spread placement (``spread-2``)
+---------------------------------------------
+
+``spread-2`` is ``make grt NUM_CORES=8`` on commit dda0360, the flow of
+``spread-1`` plus the supply connection of the tree's and global route's new
+buffers before each database is written. Synthesis, placement and the tree
+gave the same figures as ``spread-1`` (late arrival at SS 404.3 to 532.2 ps
+after the tree and 505.6 to 544.1 ps after the second balance pass, 1,511
+pads, 56 setup and 6,697 hold buffers). Global routing also reached zero
+overflow on the same wire, but repair ended elsewhere:
+
+=================================== ============== ==============
+Figure                              spread-1       spread-2
+=================================== ============== ==============
+wire before repair                  1,366 mm       1,368 mm
+M2 / M3 / M4 usage                  59 / 50 / 53%  59 / 50 / 53%
+before repair, setup / hold         -262.1 / -66.2 -264.7 / -75.4
+repair buffers, slew / setup / hold 448 / 70 /     439 / 103 /
+                                    1,544          1,133
+after repair, setup / hold          -13.8 / +4.3   -63.8 / -0.1
+setup TNS after repair              --             -599.5 ps
+cells after repair                  --             92,424
+global route stage                  3,397 s        2,937 s
+=================================== ============== ==============
+
+The worst path after repair runs from the egress register into the CRC
+remainder, through the single-tree CRC of that commit::
+
+    Startpoint: u_egress/tx_body[245]
+    Endpoint: u_crc/remainder[8]
+    BUFx16f wire buffer 99.5 ps, XNOR2 111.9 ps at a 207 ps input slew
+
+So at this flow the result of repair at global route moves by some 50 ps
+from run to run on nearly the same routes, and the CRC's long nets decide
+it. Wire after repair, by layer: M2 145.0, M3 277.5, M4 376.6, M5 167.5,
+M6 156.7 and M7 28.5 mm. No antenna violations were left. Detailed routing
+was not started on this run.
+
 Hand-off views of ``route-4``
 -----------------------------
 
