@@ -236,6 +236,18 @@ own-faults:
 	    grep -H '^Error: .*IR: ' $(FAULTS)/ir_$$table.log; \
 	done
 
+# the column-group CRC against the single-tree reference, and the same proof
+# failing on a copy with the sectors of each group reversed
+.PHONY: crc-equivalence
+crc-equivalence:
+	bash tests/crc_equivalence.sh
+	mkdir -p $(FAULTS)/crc_sector_order/rtl
+	cp rtl/tlr_crc.sv $(FAULTS)/crc_sector_order/rtl/
+	patch -s -d $(FAULTS)/crc_sector_order -p1 < tests/faults/crc_sector_order.patch
+	! CRC_EQUIVALENCE_DIR=$(FAULTS)/crc_sector_order bash tests/crc_equivalence.sh \
+	    $(FAULTS)/crc_sector_order/rtl/tlr_crc.sv | tee $(FAULTS)/crc_sector_order.log
+	grep -q '^crc equivalence: FAIL' $(FAULTS)/crc_sector_order.log
+
 # the kit's DRC deck on one cell, alone and in abutted rows; CELL_DRC_BLOCK
 # names a sign-off drc folder whose markers are then held against the cell's
 PYTHON_EXE ?= python3

@@ -215,10 +215,26 @@ CRC
 ---
 
 The CRC unit keeps a running remainder R over the output beats of a flit. For
-each beat an XOR tree forms its 32-bit contribution T (each bit an XOR of
-about half the 1,024 bits of the beat, nine levels), and the fold
+each beat it forms the 32-bit contribution T of the beat, and the fold
 ``R' = (R * x^1024 mod G) xor T`` updates the remainder. The fold is the only
 loop in the unit that must close in one cycle.
+
+T is linear in the beat bits, so it is formed in pieces where the bits lie.
+Bit b of every sector sits in column b of the strip, and the 256 columns are
+cut into 16 groups of 16. Each group reduces its 64 bits (16 columns of four
+sectors) to a 32-bit partial remainder under its own columns, with each
+partial bit an XOR of about 32 inputs (five levels). A tree of 32-bit XORs
+then adds the partials in four levels, neighbours first, so only 32 wires
+per level run along the strip. As an example, bit 0 of group 3 is beat bit
+48, and it enters the partial rows of x^80 mod G. The tree and the fold
+together are about eleven XOR levels, against the nine of one tree over the
+whole beat, but no net fans out across the strip. The first layout used one
+tree per remainder bit over all 1,024 bits. The placer pulled those trees
+into one cluster in the middle of the strip, where they held the only
+global-route overflow and the slowest nets of the block (run records,
+Global routing, Congestion over the CRC trees).
+``tests/crc_equivalence.sh`` proves the grouped unit equal to that first
+one, registers included.
 
 The first plan formed beat 4 in the crossbar and inserted its CRC in the same
 cycle. That path adds up the crossbar select, its broadcast along the strip,
@@ -237,9 +253,9 @@ Beat 4 is therefore sent two edges after beat 3, and a flit takes six egress
 cycles of its seven. Stages 2 and 3 are about fifteen gate
 levels. We allow a cycle about twenty levels of simple gates (about 550 ps of
 logic), the rest of the period going to the 27 ps uncertainty, the 5% OCV
-derate, the scan flops' clock to output and setup, and wire. The CRC trees
-gather across all columns of the datapath, 32 bits wide between levels, so
-their wires are the risk. If stage 3 does not close after placement, the
+derate, the scan flops' clock to output and setup, and wire. The partial sums
+run along the datapath, 32 bits wide between levels, so their wires are the
+risk. If stage 3 does not close after placement, the
 result of the tree takes a register too and beat 4 leaves one edge later. A
 flit then takes all seven egress cycles and the back end has no spare cycle
 left.

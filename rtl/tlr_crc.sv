@@ -1,10 +1,14 @@
 // Flit CRC, folded one output beat at a time from the tx register.
 //
-// In the cycle after a beat is loaded, an XOR tree reduces it to
+// In the cycle after a beat is loaded, the beat is reduced to
 // beat(x) * x^32 mod G and the running remainder, times x^1024 mod G, is added.
-// Beat 0 starts from a zero remainder. Beat 4 is loaded with a zero CRC field,
-// so the fold in its cycle gives the flit CRC, which egress writes into the
-// same register. The matrices are worked out by the constant functions below.
+// The reduction is done in 16 groups of 16 bit columns. Each group reduces
+// its 64 bits to a 32-bit partial remainder where its columns lie, and a tree
+// of 32-bit XORs adds the partials, so only 32 wires per level run along the
+// strip. Beat 0 starts from a zero remainder. Beat 4 is loaded with a zero
+// CRC field, so the fold in its cycle gives the flit CRC, which egress writes
+// into the same register. The matrices are worked out by the constant
+// functions below.
 
 module tlr_crc (
     input  logic          clk,
@@ -15,6 +19,7 @@ module tlr_crc (
 );
 
     localparam logic [31:0] POLYNOMIAL = 32'h04C1_1DB7;
+    localparam int GROUPS = 16;
 
     // x^n mod G
     function automatic logic [31:0] power_of_x(input int n);
@@ -24,18 +29,6 @@ module tlr_crc (
             power = {power[30:0], 1'b0} ^ (power[31] ? POLYNOMIAL : 32'd0);
         end
         return power;
-    endfunction
-
-    // bit k of x^(i+32) mod G, for beat bit i
-    function automatic logic [1023:0] tree_row(input logic [4:0] k);
-        logic [31:0] power;
-        logic [1023:0] row;
-        power = power_of_x(32);
-        for (int i = 0; i < 1024; i++) begin
-            row[i] = power[k];
-            power = {power[30:0], 1'b0} ^ (power[31] ? POLYNOMIAL : 32'd0);
-        end
-        return row;
     endfunction
 
     // bit k of x^(j+1024) mod G, for remainder bit j
@@ -50,15 +43,50 @@ module tlr_crc (
         return row;
     endfunction
 
+    // partial remainders by column group
+    // Beat bit 256*s + c lies in column c, so group g takes columns 16*g to
+    // 16*g + 15 of all four sectors.
+    logic [GROUPS-1:0][31:0] partial;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [63:0] bits;
+
+        for (genvar s = 0; s < 4; s++) begin : g_sector
+            assign bits[16*s +: 16] = beat[256*s + 16*g +: 16];
+        end
+
+        tlr_crc_part #(.GROUP(g)) u_part (
+            .bits   (bits),
+            .partial(partial[g])
+        );
+    end
+
+    // sum of the partials, neighbours first
+    logic [7:0][31:0] sum_1;
+    logic [3:0][31:0] sum_2;
+    logic [1:0][31:0] sum_3;
+    logic [31:0]      beat_term;
+
+    for (genvar i = 0; i < 8; i++) begin : g_sum_1
+        tlr_crc_sum u_sum (.a(partial[2*i]), .b(partial[2*i + 1]), .sum(sum_1[i]));
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : g_sum_2
+        tlr_crc_sum u_sum (.a(sum_1[2*i]), .b(sum_1[2*i + 1]), .sum(sum_2[i]));
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_sum_3
+        tlr_crc_sum u_sum (.a(sum_2[2*i]), .b(sum_2[2*i + 1]), .sum(sum_3[i]));
+    end
+
+    tlr_crc_sum u_sum_4 (.a(sum_3[0]), .b(sum_3[1]), .sum(beat_term));
+
+    // fold matrix
     logic [31:0] remainder;
-    logic [31:0] beat_term;
     logic [31:0] carried;
 
-    // XOR tree and fold matrix
     for (genvar k = 0; k < 32; k++) begin : g_bit
-        localparam logic [1023:0] TREE_ROW = tree_row(5'(k));
         localparam logic [31:0] FOLD_ROW = fold_row(5'(k));
-        assign beat_term[k] = ^(beat & TREE_ROW);
         assign carried[k] = ^(remainder & FOLD_ROW);
     end
 
@@ -70,5 +98,52 @@ module tlr_crc (
             remainder <= crc;
         end
     end
+
+endmodule
+
+// One column group's share of beat(x) * x^32 mod G. Bit 16*s + c of the
+// group is beat bit 256*s + 16*GROUP + c.
+module tlr_crc_part #(
+    parameter int GROUP = 0
+) (
+    input  logic [63:0] bits,
+    output logic [31:0] partial
+);
+
+    localparam logic [31:0] POLYNOMIAL = 32'h04C1_1DB7;
+
+    // bit k of x^(i+32) mod G, for the group's beat bits i
+    function automatic logic [63:0] part_row(input logic [4:0] k);
+        logic [31:0] power;
+        logic [63:0] row;
+        for (int s = 0; s < 4; s++) begin
+            power = 32'd1;
+            for (int n = 0; n < 256*s + 16*GROUP + 32; n++) begin
+                power = {power[30:0], 1'b0} ^ (power[31] ? POLYNOMIAL : 32'd0);
+            end
+            for (int c = 0; c < 16; c++) begin
+                row[16*s + c] = power[k];
+                power = {power[30:0], 1'b0} ^ (power[31] ? POLYNOMIAL : 32'd0);
+            end
+        end
+        return row;
+    endfunction
+
+    for (genvar k = 0; k < 32; k++) begin : g_bit
+        localparam logic [63:0] PART_ROW = part_row(5'(k));
+        assign partial[k] = ^(bits & PART_ROW);
+    end
+
+endmodule
+
+// 32-bit XOR, a module of its own so that synthesis keeps the order in which
+// the partials are added
+module tlr_crc_sum (
+    input  logic [31:0] a,
+    input  logic [31:0] b,
+    output logic [31:0] sum
+);
+
+    assign sum = a ^ b;
 
 endmodule

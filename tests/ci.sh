@@ -39,13 +39,14 @@ background() {
 background function signoff_step signoff/tlr.toml --only lock,design,bench,mutants,coverage --out build/signoff/tlr.function
 background xcheck bash tests/xcheck.sh
 background window_depths bash tests/window_depths.sh
+background crc_equivalence make crc-equivalence
 
 step flow make ci-flow NUM_CORES=8
 step early signoff_step signoff/tlr.toml --early build/tlr/global_place.odb
 step floorplan openroad -no_init -no_splash -exit -threads 4 tests/floorplan_check.tcl
 
 wait
-for name in function xcheck window_depths; do
+for name in function xcheck window_depths crc_equivalence; do
     result=$(cat "build/ci/$name.result" 2>/dev/null)
     case "$result" in
         PASS*) passed=$((passed + 1)); echo "$result" | head -1 ;;
