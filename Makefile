@@ -247,6 +247,7 @@ crc-equivalence:
 	! CRC_EQUIVALENCE_DIR=$(FAULTS)/crc_sector_order bash tests/crc_equivalence.sh \
 	    $(FAULTS)/crc_sector_order/rtl/tlr_crc.sv | tee $(FAULTS)/crc_sector_order.log
 	grep -q '^crc equivalence: FAIL' $(FAULTS)/crc_sector_order.log
+	grep -q '^ERROR: Found [0-9]* unproven' $(FAULTS)/crc_sector_order/equivalence.log
 
 # the kit's DRC deck on one cell, alone and in abutted rows; CELL_DRC_BLOCK
 # names a sign-off drc folder whose markers are then held against the cell's

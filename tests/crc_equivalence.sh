@@ -1,6 +1,7 @@
 #!/bin/bash
 # Proves rtl/tlr_crc.sv (or the file given) equal to the single-tree CRC of
-# tests/cases/crc_reference.sv, registers included, with Yosys's equiv passes.
+# tests/cases/crc_reference.sv, registers included, with Yosys's equiv passes. Matched registers are cut,
+# so each output and each next state is proven over one cycle.
 set -u
 cd "$(dirname "$0")/.."
 design=${1:-rtl/tlr_crc.sv}
@@ -18,11 +19,10 @@ opt_clean
 equiv_make reference design equiv
 hierarchy -top equiv
 equiv_simple -seq 1
-equiv_induct
 equiv_status -assert
 SCRIPT
 
-if ! timeout 900 yosys -q -l "$work/equivalence.log" "$work/equivalence.ys" > /dev/null 2>&1; then
+if ! timeout 300 yosys -q -l "$work/equivalence.log" "$work/equivalence.ys" > /dev/null 2>&1; then
     echo "crc equivalence: FAIL $design, see $work/equivalence.log"
     grep -E "ERROR|unproven" "$work/equivalence.log" | head -5
     exit 1
