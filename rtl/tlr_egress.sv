@@ -40,6 +40,7 @@ module tlr_egress #(
 );
 
     localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
+    localparam int GROUPS = 8;
 
     logic                    credit_in;
     logic [CREDIT_WIDTH-1:0] credits;
@@ -47,7 +48,7 @@ module tlr_egress #(
     logic                    crc_pending;
     logic                    crc_pending_next;
     logic                    sent_next;
-    logic                    data_clk;
+    logic                    sideband_clk;
     logic                    crc_field_clk;
     logic [991:0]            tx_body;
     logic [31:0]             tx_crc_field;
@@ -90,16 +91,34 @@ module tlr_egress #(
         end
     end
 
-    // tx data
-    tlr_clock_gate u_data_gate (
+    // tx data by groups of 32 bit columns
+    // The last group's sector 3 is the CRC field, which has a gate of its own.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        localparam int SECTORS = (group == GROUPS - 1) ? 3 : 4;
+        logic data_clk;
+
+        tlr_clock_gate u_data_gate (
+            .clk    (clk),
+            .enable (beat_send),
+            .scan_en(scan_en),
+            .gclk   (data_clk)
+        );
+
+        always_ff @(posedge data_clk) begin
+            for (int sector = 0; sector < SECTORS; sector++) begin
+                tx_body[256*sector+32*group +: 32] <= beat_data[256*sector+32*group +: 32];
+            end
+        end
+    end
+
+    tlr_clock_gate u_sideband_gate (
         .clk    (clk),
         .enable (beat_send),
         .scan_en(scan_en),
-        .gclk   (data_clk)
+        .gclk   (sideband_clk)
     );
 
-    always_ff @(posedge data_clk) begin
-        tx_body <= beat_data[991:0];
+    always_ff @(posedge sideband_clk) begin
         tx_sector_kind <= beat_kind;
         tx_flit_seq <= beat_seq;
     end

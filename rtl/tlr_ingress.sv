@@ -173,11 +173,12 @@ module tlr_ingress #(
   end
 
   // hold buffer entries
-  // Data and slot classes are written in consecutive cycles, so each entry has a clock
-  // gate for each.
+  // Data and slot classes are written in consecutive cycles, so each entry has clock
+  // gates for each. The data has one gate per group of 32 bit columns, all on the same
+  // enable, so that each gated clock stays within its own part of the strip.
   for (genvar entry = 0; entry < HOLD_BEATS; entry++) begin : g_entry
     logic          data_enable;
-    logic          data_clock;
+    logic          beat_clock;
     logic          class_enable;
     logic          class_clock;
     logic [1023:0] data;
@@ -192,11 +193,28 @@ module tlr_ingress #(
     assign data_enable = in_valid & (write_pointer == ENTRY_BITS'(entry));
     assign class_enable = class_valid & (class_entry == ENTRY_BITS'(entry));
 
-    tlr_clock_gate u_data_gate (
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic data_clock;
+
+      tlr_clock_gate u_data_gate (
+        .clk    (clk),
+        .enable (data_enable),
+        .scan_en(scan_en),
+        .gclk   (data_clock)
+      );
+
+      always_ff @(posedge data_clock) begin
+        for (int sector = 0; sector < 4; sector++) begin
+          data[256*sector+32*group +: 32] <= in_data[256*sector+32*group +: 32];
+        end
+      end
+    end
+
+    tlr_clock_gate u_beat_gate (
       .clk    (clk),
       .enable (data_enable),
       .scan_en(scan_en),
-      .gclk   (data_clock)
+      .gclk   (beat_clock)
     );
 
     tlr_clock_gate u_class_gate (
@@ -206,8 +224,7 @@ module tlr_ingress #(
       .gclk   (class_clock)
     );
 
-    always_ff @(posedge data_clock) begin
-      data <= in_data;
+    always_ff @(posedge beat_clock) begin
       kind <= in_kind;
       beat <= in_beat;
       flit <= in_flit;

@@ -64,6 +64,7 @@ module tlr_rewrite (
 );
 
   localparam int FIELDS = 14;
+  localparam int GROUPS = 8;
 
   localparam logic [1:0] CLASS_PASS = 2'd0;
   localparam logic [1:0] CLASS_HEADER = 2'd1;
@@ -224,7 +225,26 @@ module tlr_rewrite (
   end
 
   // rw register
+  // The data has one gate per group of 32 bit columns, so that each gated clock
+  // stays within its own part of the strip.
   logic rw_clock;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic data_clock;
+
+    tlr_clock_gate u_data_gate (
+      .clk    (clk),
+      .enable (head_pop),
+      .scan_en(scan_en),
+      .gclk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      for (int sector = 0; sector < 4; sector++) begin
+        rw_data[256*sector+32*group +: 32] <= rewritten[256*sector+32*group +: 32];
+      end
+    end
+  end
 
   tlr_clock_gate u_rw_gate (
     .clk    (clk),
@@ -234,7 +254,6 @@ module tlr_rewrite (
   );
 
   always_ff @(posedge rw_clock) begin
-    rw_data <= rewritten;
     rw_kind <= head_kind;
     rw_keep <= head_keep;
     rw_beat <= head_beat;

@@ -1,7 +1,7 @@
 // Staging window of rewritten sectors, in flit order.
 //
 // The window is a ring of WINDOW_SECTORS entries, each with its own clock
-// gate. An accepted beat writes its occupied sectors, and on beat 4 the trailer
+// gates. An accepted beat writes its occupied sectors, and on beat 4 the trailer
 // behind them, into the next entries. We write even the sectors that the
 // crossbar sends in the same cycle, because it then frees as many entries at
 // the read end. The next rw_ready comes from the crossbar, which knows how full
@@ -45,6 +45,8 @@ module tlr_window #(
         return (value << shift) | (value >> (WINDOW_SECTORS - int'(shift)));
     endfunction
 
+    localparam int GROUPS = 8;
+
     logic                      last_beat;
     logic [3:0]                stream_mask;
     logic [2:0]                stream_length;
@@ -71,7 +73,7 @@ module tlr_window #(
         logic [3:0]   landing;
         logic [3:0]   source;
         logic         write;
-        logic         entry_clk;
+        logic         kind_clk;
         logic [255:0] data_in;
         logic [1:0]   kind_in;
         logic [255:0] data;
@@ -100,15 +102,32 @@ module tlr_window #(
             end
         end
 
-        tlr_clock_gate u_gate (
+        // data by groups of 32 bit columns
+        // Bit j of a sector lies in column j, so each group's gate serves
+        // only its own part of the strip.
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+            logic data_clk;
+
+            tlr_clock_gate u_gate (
+                .clk    (clk),
+                .enable (write),
+                .scan_en(scan_en),
+                .gclk   (data_clk)
+            );
+
+            always_ff @(posedge data_clk) begin
+                data[32*group +: 32] <= data_in[32*group +: 32];
+            end
+        end
+
+        tlr_clock_gate u_kind_gate (
             .clk    (clk),
             .enable (write),
             .scan_en(scan_en),
-            .gclk   (entry_clk)
+            .gclk   (kind_clk)
         );
 
-        always_ff @(posedge entry_clk) begin
-            data <= data_in;
+        always_ff @(posedge kind_clk) begin
             kind <= kind_in;
         end
 
