@@ -53,11 +53,17 @@ foreach pin [all_registers -clock_pins] {
 # clk and hclk trees
 # clk enters at mid-length of the south edge. The builder runs its trunk
 # from the pin north to the middle of the strip and branches east and west
-# from there, one tree for the registers and one for the clock gates.
+# from there, one tree for the registers and one for the clock gates. A gate
+# of a wide register serves one group of 32 bit columns and is placed among
+# its registers, so the gate tree ends next to it and the gated subtree is
+# two or three buffers deep. Level balancing (-balance_levels) gave the same
+# arrivals, so it is not set. The root buffer type heads every gated net's
+# tree as well, so it is a BUFx12: BUFx24 roots on the 245 gated nets gave
+# no earlier arrival for much more buffer area.
 repair_clock_inverters
 clock_tree_synthesis \
     -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 \
-    -root_buf BUFx24_ASAP7_75t_L \
+    -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
     -dont_use_dummy_load \
@@ -154,11 +160,12 @@ read_constraints
 estimate_parasitics -placement
 
 # skew balancing
-# The tree builder balances the subtrees under the clock gates against each
-# other and against the free registers only roughly. On this strip the late
-# arrival of clk at SS spread over about 100 ps after the tree, with group
-# means 80 ps apart and the registers under one strip-wide gate up to 65 ps
-# apart. The tree is therefore walked from the root, and every part whose
+# The tree builder balances the gate tree against the register tree only
+# roughly, and the register tree is deepest at the west end, past the macro
+# zone. On this strip the late arrival of clk at SS spread over about 95 ps
+# after the tree, from free registers near the root to those of the AHB
+# slave and pipe A, with the gated registers within 47 ps of each other.
+# The tree is therefore walked from the root, and every part whose
 # latest register is early by a whole pad delay or more gets pads in front
 # of it, as high up as possible, so that no register ends up later than
 # the latest one of the tree. A register that its leaf leaves behind is

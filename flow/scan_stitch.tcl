@@ -258,7 +258,11 @@ proc split_even {units parts} {
 # failed hold by up to 95 ps at FF. The gated flops of a lane are therefore
 # stitched one clock gate after the other, so that a chain changes branch
 # once for each gate it passes. The gates take turns in direction, ending
-# westward.
+# westward. A gate of a wide register serves one group of 32 bit columns,
+# so the gates come group by group and most changes stay within a group,
+# on neighbouring leaves of the tree. Taking a group's flops in location
+# order instead, whatever their gate, halved the scan wire but made fifteen
+# times as many hops fail hold on a trial tree.
 set core_chains 15
 set lanes [lreverse [split_even [lsort -integer -index 1 [dict get $units clk]] $core_chains]]
 set pins {}
