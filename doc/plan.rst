@@ -330,20 +330,46 @@ core chain holds about 1,200, and a load takes 12 us at 100 MHz. A chain never
 mixes the two domains and never ends on a synchronizer's first stage.
 
 Each core chain takes a horizontal lane of the strip, out east through the
-lane's free-running flops and back west through its gated flops, so that
-both ends lie near the scan pins. The gated flops are taken one clock gate
-after the other. A hop between flops of two gates pays the on-chip
-variation derates on both branches of the tree below their common point,
-and in location order most hops failed hold at FF by up to 95 ps. Grouped by
-gate, the chains change branch about 640 times, at the cost of about 115 mm
-of scan wire, three times the location order's, because the entries of the
-hold buffer and the window are bit-sliced across the same columns.
+lane's free-running flops and back west through its gated flops, so that both
+ends lie near the scan pins. The gated flops are taken one clock gate after
+the other. A hop between flops of two gates pays the on-chip variation derates
+on both branches of the tree below their common point. When each register had
+a single gate, most hops in location order failed hold at FF by up to 95 ps.
+With a gate for each group of 32 bit columns (below), a lane meets the gates
+group by group, and most changes of gate are between neighbours in the gate
+tree. The chains then change gate about 1,400 times and take about 110 mm of
+scan wire, 4 to 9 mm a chain. Location order within a group would nearly halve
+that wire, but on a trial tree it made fifteen times as many hops fail hold
+before repair.
 
-Clock gating uses ``tlr_clock_gate`` (ICG) on each hold buffer entry, each
-window sector, the tx register and beat 4's register. Its SE pin is tied to
-``scan_en``, so all gates are open during shift. The gated registers are the
-wide data registers, and gating them saves a hold multiplexer in front of
-each of their flops.
+Clock gating uses ``tlr_clock_gate`` (ICG) on the wide data registers, and
+gating them saves a hold multiplexer in front of each of their flops. Its SE
+pin is tied to ``scan_en``, so all gates are open during shift. A wide
+register has one gate per group of 32 bit columns, all on the register's
+enable, and the narrow fields beside it keep one gate of their own:
+
+==================== ========================== =========================
+Register             Gates                      Flops per data gate
+==================== ========================== =========================
+hold buffer entry    8 data, 1 for kind, beat   128
+                     and flit, 1 for the slot
+                     classes
+window sector        8 data, 1 for the kind     32
+rw register          8 data, 1 for the rest     128
+tx register          8 data, 1 for kind and     128 (96 in the last
+                     sequence, 1 CRC field      group)
+==================== ========================== =========================
+
+The parser's key pairs and the rewrite's result store are narrow and keep one
+gate an entry, so the block has 245 gates. Bit j of a sector lies in column
+j, so the registers of one group fill a band of about 34 um across the strip
+(an eighth of the 270 um of data columns), and the gate is placed among them.
+Its subtree never leaves the band, while a single gate per register drove a
+subtree over the whole datapath from near the root. Eight groups make a band
+narrower than the 50 um clusters in which the tree builder gathers the free
+registers, and they are the same groups for which the hold buffer keeps a copy
+of its read select. Sixteen would add 160 gates, each one more load on an
+enable net that crosses the strip, for little shorter subtrees.
 
 Memories
 --------
@@ -418,11 +444,17 @@ pins of each long edge sit at the west end of its data pins. The west edge
 carries about 130 pins, one every 0.6 um.
 
 ``clk`` enters at mid-length of the south edge, and its trunk runs along the
-centre line of the strip to both ends. The tree builder would put the SRAMs on
-a separate tree, so we take their clock pins off before CTS and join them to
-the register tree afterwards, which keeps them in step with the key and result
-registers. ``hclk`` enters on the west edge and serves the fabric half of the
-crossing, about 150 flops next to it.
+centre line of the strip to both ends. The tree builder makes one tree for the
+clock gates and one for the free-running registers, and balances the two by
+their latency. Each gate of a wide register sits among its own registers
+(section Clocks, resets and modes), so it hangs at the end of the gate tree,
+and its subtree is two or three buffers deep. The flow then pads the early
+parts of the tree up to its latest register, which lies at the west end past
+the macro zone. The tree builder would put the SRAMs on a separate tree, so we
+take their clock pins off before CTS and join them to the register tree
+afterwards, which keeps them in step with the key and result registers.
+``hclk`` enters on the west edge and serves the fabric half of the crossing,
+about 150 flops next to it.
 
 Power grid and bumps
 --------------------

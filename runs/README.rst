@@ -32,14 +32,17 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``ir-route-4``                final      --          --        --      --       --     846,927    --
 ``route-5``                   detailed   -82.9 ps    -3.90 ns  -10.5   0        37,592 90,777     19,220 (46% of the core)
 ``scan-flop-drc``             DRC deck   --          --        --      --       --     --         --
+``cts-one-gate``              CTS        +6.9 ps     0         -3.3    n/r      n/r    90,773     19,257 (46% of the core)
+``cts-region-gates``          CTS        +1.4 ps     0         -1.9    n/r      n/r    89,656     19,373 (47% of the core)
+``cts-region-x12``            CTS        +2.2 ps     0         +0.5    n/r      n/r    89,882     19,217 (46% of the core)
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
-placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen`` the global routes'
-before repair, ``route-2`` and ``route-3`` after repair, ``route-4`` the
-flow's own extraction of the routed block and ``route-5`` sign-off's
-(DRC: the router's violations; ``route-5`` had one routing pass). The runs
-are described in synthesis.rst, placement.rst (``place-w6`` and
+placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen``
+the global routes' before repair, ``route-2`` and ``route-3`` after repair,
+``route-4`` the flow's own extraction of the routed block and ``route-5``
+sign-off's (DRC: the router's violations; ``route-5`` had one routing pass).
+The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
-cts.rst (the three CTS runs), route.rst, ir_route.rst and
-scan_flop_drc.rst.
+cts.rst (the CTS runs, and the clock gates by column region), route.rst,
+ir_route.rst and scan_flop_drc.rst.

@@ -154,3 +154,102 @@ That reroute alone, on the same database without pads, gave 440.0 to
 591.5 ps, -82.5 ps of setup and -59.6 ps of hold, so the trial mixes the
 pads with a different set of global routes and says little about the pads
 themselves. Nothing of it is in the flow.
+
+Gates by column region
+----------------------
+
+Each wide data register used to have one clock gate: every hold buffer
+entry, every window sector, the rw register and the tx register. These
+registers are bit-sliced across all 256 columns of the datapath, so each
+gate drove a subtree of its own over the whole 270 um of data columns, and
+the builder put the gates themselves near the root. A gated register then
+shared little of its clock path with its neighbours under other gates. On
+the routed block of ``route-5`` the core skew at SS was 124.4 ps, and the
+latest pin was ``u_rewrite/rw_data[635]``, under the rw register's gate.
+
+The RTL now gives each wide register one gate per group of 32 bit columns,
+eight in all, on the register's own enable. Bit j of a sector lies in
+column j, so a group's registers fill one band of about 34 um across the
+strip, and its gate is placed among them. The narrow fields beside the data
+(kinds, beat and sequence numbers) keep one gate each. The block has 245
+gates instead of 85. Register names are unchanged, and the function checks,
+the four-state run and the window-depth runs pass as before.
+
+The tree builder still makes one tree for the gates and one for the free
+registers, and the gated subtrees are now two or three levels deep::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 245 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2642 sinks.
+    [INFO CTS-0098] Clock net "u_ingress\/g_entry\[0\].g_group\[1\].data_clock"
+    [INFO CTS-0099]  Sinks 128
+    [INFO CTS-0102]  Path depth 2 - 2
+
+Every tree, each gated net's included, starts with the root buffer type. With
+BUFx24 there (``cts-region-gates``) the tree had 936 BUFx24 and 906.7 um² of
+buffers, against 715.6 um² in ``cts-one-gate``, and its registers were no
+earlier. With BUFx12 (``cts-region-x12``, now in ``flow/cts.tcl``) the tree
+has 3,156 buffers and 716.3 um², and its arrivals came 9 ps earlier. Both
+runs used the same placement and chains, on six threads. ``cts-one-gate`` is
+main at commit 75e9b71, built with the same flow beside them::
+
+    cts-one-gate:    clock balance: second pass, clk late arrival at SS 505.6 to 544.1 ps, 1511 pads
+    cts-region-x12:  clock balance: second pass, clk late arrival at SS 462.1 to 496.6 ps, 1475 pads
+    cts-region-x12:  clock skew: SS, estimated parasitics, 21777 sinks, insertion delay 431.2 to 468.5 ps (mean 447.2), skew 37.4 ps against 80
+
+============================== ============== ================ ===============
+Run                            cts-one-gate   cts-region-gates cts-region-x12
+============================== ============== ================ ===============
+Clock gates                    85             245              245
+Late arrival after the tree    404.3 to 532.2 403.4 to 498.3   394.7 to 489.7
+Late arrival after balancing   505.6 to 544.1 469.4 to 502.8   462.1 to 496.6
+Balance pads                   1,511          823              1,475
+Tree buffers (area)            3,287 (716)    3,153 (907)      3,156 (716)
+Setup endpoints, buffers       1,017, 56      396, 22          392, 23
+Hold endpoints, buffers        2,142, 6,697   2,077, 5,971     1,957, 5,542
+Setup WNS (SS)                 +6.9 ps        +1.4 ps          +2.2 ps
+Hold WNS (FF), TNS             -3.3, -6.6 ps  -1.9, -2.2 ps    +0.5 ps, 0
+Cells, area                    90,773, 19,257 89,656, 19,373   89,882, 19,217
+Skew at SS, TT, FF             47.7, 35.6,    36.6, 30.4,      37.4, 29.8,
+                               33.2 ps        29.1 ps          30.6 ps
+Insertion delay at SS (mean)   469.0 to 516.7 436.7 to 473.3   431.2 to 468.5
+                               (485.7)        (452.7)          (447.2)
+============================== ============== ================ ===============
+
+Arrivals are late arrivals of ``clk`` at SS in ps, as the stage prints them.
+Skew and insertion delay come from ``tests/clock_skew.tcl`` on ``cts.odb``
+with placement parasitics, area is in um².
+
+After the tree, the gated registers lay within 47 ps of each other (414 to
+461 ps in ``cts-region-gates``). Most of the spread came from the free
+register tree, whose west end past the macro zone (the AHB slave and
+pipe A) was reached 95 ps after the free registers near the root. The
+balance passes still pad the rest of the tree up to those.
+
+Trials of the tree alone on the same placement changed little.
+``-balance_levels`` gave the same arrivals to the tenth of a ps. Gate clusters of 8 within
+40 um, with level balancing, gave 403.4 to 498.4 ps. Register clusters of 20
+within 60 um made the west end 17 ps later (414.3 to 515.0 ps).
+
+The scan stitch needed no change. It sorts a lane's gates by their centre,
+which now takes them group by group from east to west, so most changes of
+gate are between neighbours in the gate tree. The chains change gate 1,415
+times (497 before) and take 110.7 mm of scan wire, 4.4 to 8.5 mm a chain
+(130.5 mm and 6.0 to 9.6 mm in ``cts-one-gate``). A trial stitch took each
+group's flops in location order, whatever their gate. It halved the wire
+(61.7 mm) but made many more hops fail hold. Counted on the
+``cts-region-gates`` tree before repair:
+
+=========================== ======================== ========================
+Hop                         Gate after gate          Location in a group
+=========================== ======================== ========================
+Under one gate              17,710, 13 fail, -2.6 ps 5,867, 5 fail, -3.4 ps
+Between gates of one group  939, 186 fail, -14.2 ps  12,789, 4,319 fail,
+                                                     -18.0 ps
+Between other gates         461, 70 fail, -15.3 ps   454, 65 fail, -11.3 ps
+=========================== ======================== ========================
+
+Not checked: the tree on global or detailed routes, so the routed skew
+against the 80 ps limit is still open, and sign-off's timing, port skew and
+IR checks on this tree. Verilator's lint warns (MULTIDRIVEN) that the data
+registers are now written from several processes with different clocks;
+the bench and the window-depth runs are not affected.
