@@ -234,7 +234,12 @@ The scan stitch needed no change. It sorts a lane's gates by their centre,
 which now takes them group by group from east to west, so most changes of
 gate are between neighbours in the gate tree. The chains change gate 1,415
 times (497 before) and take 110.7 mm of scan wire, 4.4 to 8.5 mm a chain
-(130.5 mm and 6.0 to 9.6 mm in ``cts-one-gate``). A trial stitch took each
+(130.5 mm and 6.0 to 9.6 mm in ``cts-one-gate``). ``tests/scan_shift.sh``
+on the ``cts-region-x12`` database loads and unloads all 16 chains::
+
+    scan-shift: 16 passed, 0 failed
+
+A trial stitch took each
 group's flops in location order, whatever their gate. It halved the wire
 (61.7 mm) but made many more hops fail hold. Counted on the
 ``cts-region-gates`` tree before repair:
