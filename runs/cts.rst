@@ -239,10 +239,9 @@ on the ``cts-region-x12`` database loads and unloads all 16 chains::
 
     scan-shift: 16 passed, 0 failed
 
-A trial stitch took each
-group's flops in location order, whatever their gate. It halved the wire
-(61.7 mm) but made many more hops fail hold. Counted on the
-``cts-region-gates`` tree before repair:
+A trial stitch took each group's flops in location order, whatever their
+gate. It halved the wire (61.7 mm) but made many more hops fail hold.
+Counted on the ``cts-region-gates`` tree before repair:
 
 =========================== ======================== ========================
 Hop                         Gate after gate          Location in a group
