@@ -37,6 +37,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``ir-fix-route-5``            IR fix     --          --        --      --       --     --         --
 ``spread-1``                  global rt. -13.8 ps    --        +4.3    0        n/r    --         --
 ``spread-2``                  global rt. -63.8 ps    -0.60 ns  -0.1    0        n/r    92,424     --
+``crc-1``                     global rt. +5.5 ps     0         +4.6    0        n/r    91,473     --
 ``cts-one-gate``              CTS        +6.9 ps     0         -3.3    n/r      n/r    90,773     19,257 (46% of the core)
 ``cts-region-gates``          CTS        +1.4 ps     0         -1.9    n/r      n/r    89,656     19,373 (47% of the core)
 ``cts-region-x12``            CTS        +2.2 ps     0         +0.5    n/r      n/r    89,882     19,217 (46% of the core)
@@ -50,5 +51,5 @@ sign-off's (DRC: the router's violations; ``route-5`` had one routing pass).
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
-(also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst
-and scan_flop_drc.rst.
+(also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
+crc.rst and scan_flop_drc.rst.
