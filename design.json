@@ -13,6 +13,8 @@
     "rtl/tlr_rewrite.sv",
     "rtl/tlr_window.sv",
     "rtl/tlr_xbar.sv",
+    "rtl/tlr_crc_part.sv",
+    "rtl/tlr_crc_sum.sv",
     "rtl/tlr_crc.sv",
     "rtl/tlr_egress.sv",
     "rtl/tlr.sv"

@@ -223,18 +223,28 @@ T is linear in the beat bits, so it is formed in pieces where the bits lie.
 Bit b of every sector sits in column b of the strip, and the 256 columns are
 cut into 16 groups of 16. Each group reduces its 64 bits (16 columns of four
 sectors) to a 32-bit partial remainder under its own columns, with each
-partial bit an XOR of about 32 inputs (five levels). A tree of 32-bit XORs
+partial bit an XOR of 17 to 41 inputs (six levels). A tree of 32-bit XORs
 then adds the partials in four levels, neighbours first, so only 32 wires
 per level run along the strip. As an example, bit 0 of group 3 is beat bit
-48, and it enters the partial rows of x^80 mod G. The tree and the fold
-together are about eleven XOR levels, against the nine of one tree over the
-whole beat, but no net fans out across the strip. The first layout used one
+48, and it enters the partial rows of x^80 mod G. With the last XOR against
+the fold term (up to 21 inputs, in parallel) that makes eleven XOR levels,
+as many as one tree over the whole beat (up to 533 inputs, ten levels, and
+the last XOR), but no net fans out across the strip. The first layout used one
 tree per remainder bit over all 1,024 bits. The placer pulled those trees
 into one cluster in the middle of the strip, where they held the only
 global-route overflow and the slowest nets of the block (run records,
 Global routing, Congestion over the CRC trees).
 ``tests/crc_equivalence.sh`` proves the grouped unit equal to that first
-one, registers included.
+one, registers included. The polynomial, bit order and the zero CRC field
+are those of the interface specification (Output flit).
+
+The remainder is updated in the cycle after each load of the tx register and
+in no other, so a beat that waits for a credit is folded once. The fold
+ignores R when the loaded beat is a flit's beat 0 (``tx_sof``), so R needs
+no reset and a core reset in mid-flit leaves no stale remainder for the next
+flit. The CRC field has a clock gate of its own, enabled on a load (to take
+the beat's bits, or zero for beat 4) and on the insert cycle (to take the
+CRC), so it is written once per flit while the data gates stay shut.
 
 The first plan formed beat 4 in the crossbar and inserted its CRC in the same
 cycle. That path adds up the crossbar select, its broadcast along the strip,
@@ -250,15 +260,18 @@ stages:
    next edge, when beat 4 is sent.
 
 Beat 4 is therefore sent two edges after beat 3, and a flit takes six egress
-cycles of its seven. Stages 2 and 3 are about fifteen gate
-levels. We allow a cycle about twenty levels of simple gates (about 550 ps of
-logic), the rest of the period going to the 27 ps uncertainty, the 5% OCV
-derate, the scan flops' clock to output and setup, and wire. The partial sums
-run along the datapath, 32 bits wide between levels, so their wires are the
-risk. If stage 3 does not close after placement, the
-result of the tree takes a register too and beat 4 leaves one edge later. A
-flit then takes all seven egress cycles and the back end has no spare cycle
-left.
+cycles of its seven. We allow a cycle about twenty levels of simple gates
+(about 550 ps of logic), the rest of the period going to the 27 ps
+uncertainty, the 5% OCV derate, the scan flops' clock to output and setup,
+and wire. Stages 2 and 3 are eleven XOR levels and the field's multiplexer,
+and an XOR counts about as two simple gates, so the CRC is over that rule of
+thumb and is judged on the timing report instead. At global route (run
+``crc-1``) the worst path from the tx register to the CRC field took 776 ps
+from the launching clock pin to the D pin and met with 5.5 ps to spare. The
+partial sums run along the datapath, 32 bits wide between levels, and their
+wires are the risk. If stage 3 does not close after routing, the result of
+the tree takes a register too and beat 4 leaves one edge later. A flit then
+takes all seven egress cycles and the back end has no spare cycle left.
 
 Clocks, resets and modes
 ------------------------
@@ -522,10 +535,14 @@ vias up to M5                   resistive layers, under the crossbar and CRC
                                 columns where every bit switches at once
 total                  2.4%     the specification's limit at 1x power
 worst drop, each rail           on the routed block with the power-virus
-                                power, VDD 2.11%, VSS 2.56% at 1.25x (run
-                                ``route-5``); VDD 1.75%, VSS 1.76% with the
+                                power taken 1.25 times, VDD 2.11%, VSS
+                                2.56% against 3% (run ``route-5``), that
+                                is 1.69% and 2.05% at 1x against 2.4%;
+                                VDD 1.75%, VSS 1.76% at 1.25x with the
                                 hot-spot fix laid over a copy of it
-                                (estimate, run ``ir-fix-route-5``)
+                                (estimate, run ``ir-fix-route-5``). Both
+                                runs predate the grouped CRC and the
+                                gates by column region.
 ====================== ======== ============================================
 
 The M8 and M9 share takes the largest part because a one-dimensional estimate

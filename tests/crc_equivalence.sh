@@ -11,7 +11,7 @@ mkdir -p "$work"
 cat > "$work/equivalence.ys" <<SCRIPT
 read_slang tests/cases/crc_reference.sv --top tlr_crc_reference
 design -stash reference
-read_slang $design --top tlr_crc
+read_slang $design rtl/tlr_crc_part.sv rtl/tlr_crc_sum.sv --top tlr_crc
 design -copy-from reference -as reference tlr_crc_reference
 rename tlr_crc design
 proc
