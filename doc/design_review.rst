@@ -5,9 +5,11 @@ The plan was reviewed independently before any design work, against the
 requirements alone. The review worked concrete cases through the plan cycle
 by cycle, recomputed its budgets and reported only faults that it could show
 with a failing case. Those findings are R1 to R12.
-A second review of the revised plan found five more (a to e). The fixes are
-part of the Damietta-TLR block plan and the Damietta-TLR interface
-specification.
+A second review of the revised plan found five more (a to e). A third review,
+of the plan as revised for the CRC by column groups and the clock gates by
+column region, worked the same way from the requirements and the plan alone
+and found seven (f to l). The fixes are part of the Damietta-TLR block plan
+and the Damietta-TLR interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +196,71 @@ specification.
      - low
      - None needed, because the project writes a model of each macro (R8).
      - bench run tables
+   * - CRC fold under a credit stall (f)
+     - Beat 3 loaded at edge E with no credit until E+2. If R folded on
+       every edge, beat 3 would be folded twice, and a beat 4 held after the
+       insert would fold its own CRC (0xdbfbd04d instead of 0xb5d45bab on a
+       random flit).
+     - high
+     - The plan states that R is updated only in the cycle after a load of
+       the tx register, and that the CRC is written once, in the insert
+       cycle.
+     - bench run credits (every flit's CRC against the model); a copy that
+       also folds in the insert cycle failed all nine bench runs with CRC
+       mismatches
+   * - Enable of the CRC field's gate (g)
+     - The field must load on every beat (payload, or zero for beat 4) and
+       once more to take the CRC, while the eight data gates stay shut. The
+       plan gave the field a gate but no enable.
+     - medium
+     - The plan states the enable, a load or the insert cycle.
+     - bench runs; a copy whose field gate took only the load enable failed
+       all nine runs (CRC 00000000)
+   * - CRC level count and stage-3 budget (h)
+     - Partial bits have 17 to 41 inputs (six levels, not five) and the
+       single tree up to 533 (ten, not nine). Eleven XOR levels are about 22
+       simple levels against the 20 the plan allows a cycle, and the sum
+       tree's root lies away from the CRC field.
+     - high
+     - The plan gives the counts, judges stage 3 on the timing report, and
+       keeps the extra register as the fallback.
+     - run ``crc-1``: tx register to CRC field 776 ps, +5.5 ps at SS on the
+       global routes (runs/crc.rst); detailed routing not yet run
+   * - Timing of the gate enables (i)
+     - A tx register load must reach ten gates over 270 um, and each gate's
+       enable is checked at its clock pin, earlier than the flops'.
+     - medium
+     - The enables are timed as data at every gate's ENA pin, in every
+       mode and corner, like any other path.
+     - run ``route-6``: ENA paths at SS on the global routes
+       (runs/route.rst)
+   * - CRC convention (j)
+     - The plan named no polynomial, bit order, initial value or final
+       inversion, and the equivalence proof compares the grouped unit only
+       with the first one, so an error shared by both would pass it.
+     - medium
+     - The plan refers to the interface specification (Output flit), which
+       gives all of them.
+     - bench (every output CRC against the model's, whose self-test checks
+       single-bit flits for x^32, x^33 and the ignored field first),
+       tests/crc_equivalence.sh
+   * - Remainder after a core reset in mid-flit (k)
+     - ``rst_n`` in mid-flit after beat 2 was folded. R has no reset, so a
+       stale R would enter the next flit's CRC.
+     - medium
+     - The fold ignores R on a flit's beat 0 (``tx_sof``), which the plan
+       now states, so R needs no reset.
+     - bench run core_reset (reset in mid-traffic, every later flit's CRC
+       checked)
+   * - IR input and limit (l)
+     - The budget table totals 2.4% at 1x, while the worst drops of
+       ``route-5`` were given at 1.25x (VSS 2.56%), which reads as a miss of
+       2.4.
+     - medium
+     - The plan gives each figure with its power and its limit (2.56% at
+       1.25x against 3%, 2.05% at 1x against 2.4%), and notes that the runs
+       predate the two changes.
+     - sign-off's ir check on the next routed block
 
 Results on the routed block
 ---------------------------
