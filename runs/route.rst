@@ -502,6 +502,54 @@ it. Wire after repair, by layer: M2 145.0, M3 277.5, M4 376.6, M5 167.5,
 M6 156.7 and M7 28.5 mm. No antenna violations were left. Detailed routing
 was not started on this run.
 
+Grouped CRC and gates by column region (``route-6``)
+----------------------------------------------------
+
+``route-6`` is ``make grt NUM_CORES=7`` and then ``make route`` on commit
+dcce11e, the first commit with both the CRC by column groups (runs/crc.rst)
+and the clock gates by column region (runs/cts.rst). It ran from an empty
+build folder. Stage times: synthesis 133 s, floorplan 9, scan swap 21, grid
+84, placement 407, stitch 52, tree 400 and global route 375.
+
+================================= ================= =================
+Figure                            crc-1             route-6
+================================= ================= =================
+placement WNS (ideal clocks)      -2.1 ps           -0.6 ps
+clk late arrival at SS, after the 456.9-570.8 ps    392.5-502.1 ps
+tree
+after the second balance pass     545.4-585.0 ps    476.1-510.4 ps
+balance pads                      1,937             1,823
+hold buffers in the tree stage    6,637             5,478
+after the tree, setup / hold      -2.8 / -5.3 ps    +0.9 / -11.1 ps
+global route overflow             0                 0
+wire before repair                1,158 mm          1,118 mm
+usage M2 / M3 / M4                57.6 / 46.0 /     57.0 / 47.2 /
+                                  48.5%             45.3%
+before repair, setup / hold       -29.4 / -12.8 ps  -37.7 / -11.1 ps
+slew repair                       50 buffers in     58 buffers in
+                                  26 nets           33 nets
+setup / hold buffers of repair    6 / 407           3 / 196
+after repair, setup / hold        +5.5 / +4.6 ps    +5.2 / +5.0 ps
+wire after repair                 953 mm            913 mm
+cells after repair                91,473            90,737
+================================= ================= =================
+
+The worst setup path after repair starts at ``rst_n`` and ends in the event
+counters. The clock gates' enables, which now cross the strip to eight gates
+a register, are timed at each gate's ENA pin. On the global-route database,
+with parasitics estimated from placement in a session of its own, the worst
+of the 245 gates had +8.1 ps of setup at SS (a window entry's gate, from
+``u_rewrite/rw_keep[2]``) and +91.1 ps of hold at FF.
+
+``tests/clock_skew.tcl`` on the same parasitics read 77.0 ps at SS after
+the tree and 76.6 ps on the global-route database (55.5 ps at TT, 42.6 ps
+at FF), with insertion delays of 437.8 to 514.4 ps at SS. That is twice the
+37.4 ps that ``cts-region-x12`` gave with the single-tree CRC. The earliest
+sink is ``u_ingress/group_select[3][11]``, a free-running register of the
+hold buffer's read select, and the latest a parser key pair
+(``u_parser/g_entry[1].pair[10]``), so the spread here lies between the
+free tree and the parser's gates, not within the regional gates.
+
 Hand-off views of ``route-4``
 -----------------------------
 

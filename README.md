@@ -16,7 +16,8 @@ The picture is the routed block of run `route-4`, drawn from its GDS
 (`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
 amber, M6 magenta and M7 cyan, each over the one below. The route banks stand
 against the north edge at the west end, and the CRC trees' M7 wires show as
-the cyan area right of the middle. The placement by unit is in
+the cyan area right of the middle. The picture predates the CRC by column
+groups, which took those wires off M7 (runs/crc.rst). The placement by unit is in
 doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 `flow/layout_picture.py`).
 
@@ -67,11 +68,12 @@ level's own timing and there is no separate flat-timing step.
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
-also on an activity estimate, so they are estimates. `make ci` passed 6 of 6
-checks in a clean clone with an empty HOME (commit 0f2d3d8) in 1,052 s: the
-flow to global placement took 874 s, the early sign-off run 155 s and the
-floorplan check 23 s, with the function checks (279 s), the four-state
-simulation and the window-depth simulations (314 s) beside them.
+also on an activity estimate, so they are estimates. `make ci` passed 7 of 7
+checks in a clean clone with an empty HOME (commit 6884342) in about 9.5
+minutes: the flow to global placement took 435 s, the early sign-off run 79 s
+and the floorplan check 15 s, with the function checks (168 s), the
+four-state simulation (7 s), the window-depth simulations (165 s) and the
+CRC equivalence proof with its fault (25 s) beside them.
 
 ## What is open
 
@@ -113,7 +115,7 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the flow through global placement, `signoff run --early` on it, and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the CRC equivalence proof and its fault, the flow through global placement, `signoff run --early` on it, and the floorplan check |
 | `make signoff` | every stage from synthesis to GDS, then `signoff run signoff/tlr.toml` and our own scripts (four-state simulation, clock skew, scan shift through every chain, SLVT share, utilization, macro power, the IR record and the checks' bad inputs); hours |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/tlr/` |
 | `make scan_stitch`, `make cts`, `make grt`, `make route`, `make finish` | scan chains, clock tree with post-tree repair, global routing with repair, detailed routing, fill with the final database and GDS |
@@ -122,6 +124,7 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | `make clock-skew`, `make slvt-share`, `make utilization`, `make macro-power`, `make scan-shift` | our own checks on the final database, one at a time |
 | `make route-violations` | the router's violations by layer and type, at pins or in the wiring, and by 10 um column |
 | `make cell-drc` | the kit's DRC deck on the scan flop's own layout, alone and in abutted rows |
+| `make crc-equivalence` | the proof that the CRC by column groups equals the single-tree CRC, and the same proof failing on a copy with a fault put in |
 | `make ir_fix`, `make ir_clock`, `make ir-fix-routed` | the IR fix stages on the placed and tree databases, and both laid over a copy of the final database for the record |
 | `make workload-activity` | the power-virus run's annotated-pin share, toggle rates by unit and lookup read rates, from sign-off's power check |
 | `make own-faults`, `make handoff-faults` | each of our own checks run on its bad input, where it must fail |
