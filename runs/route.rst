@@ -550,6 +550,43 @@ hold buffer's read select, and the latest a parser key pair
 (``u_parser/g_entry[1].pair[10]``), so the spread here lies between the
 free tree and the parser's gates, not within the regional gates.
 
+Detailed routing of ``route-6`` ran alone on twelve threads and reached
+zero violations after seven passes, in 5,319 s for the stage, with a peak of
+41.4 GB::
+
+    route: pass 0 {7  0 3  8   0  8 0.95 1 true} 32065 violations, 23.4 min
+    route: pass 1 {7 -2 3  8   8  8 0.95 1 true} 4209 violations, 31.3 min
+    route: pass 2 {7 -5 3  8   8  8 0.95 1 true} 2662 violations, 18.3 min
+    route: pass 3 {7 0 8 8 32 8 0.95 0 false} 93 violations, 9.1 min
+    route: pass 4 {7 -1 8 8 32 8 0.95 0 false} 2 violations, 2.4 min
+    route: pass 5 {7 -2 8 8 32 8 0.95 0 false} 2 violations, 0.7 min
+    route: pass 6 {7 -3 8 8 32 8 0.95 0 false} 0 violations, 2.6 min
+    route: 7 passes, 0 violations
+
+=============================== ============== ==============
+Figure                          route-5        route-6
+=============================== ============== ==============
+violations after pass 0         37,592         32,065
+violations after pass 1         --             4,209
+passes, violations at the end   1, 37,592      7, 0
+antenna violations              --             0
+wire (a)                        1,057 mm       927 mm
+vias (a)                        1,242,266      1,112,908
+=============================== ============== ==============
+
+(a) ``route-5`` from sign-off's routing check, ``route-6`` from the
+router's own summary.
+
+Pass 0 left 15% fewer violations than in ``route-5``, and the passes that
+rip up every net (1 and 2) now bring the count down to a few thousand, where
+``route-3`` stood at 9,988 and 8,015. The passes that rework only the
+workers with violations then clear the rest in minutes. The CRC's nets no
+longer cross the stretch of x = 255 to 325 um where most of the earlier
+violations lay, and the wire is 12% shorter. Wire by layer: M2 135.9, M3 275.0, M4 319.6, M5 88.2, M6 105.0
+and M7 3.2 mm. The stage times on this machine are not comparable with
+those of ``route-3`` to ``route-5``, whose placement took about twice as
+long.
+
 Hand-off views of ``route-4``
 -----------------------------
 
