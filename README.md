@@ -12,12 +12,13 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the routed block of run `route-4`, drawn from its GDS
+The picture is the routed block of run `route-6`, drawn from its GDS
 (`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
-amber, M6 magenta and M7 cyan, each over the one below. The route banks stand
-against the north edge at the west end, and the CRC trees' M7 wires show as
-the cyan area right of the middle. The picture predates the CRC by column
-groups, which took those wires off M7 (runs/crc.rst). The placement by unit is in
+amber, M6 magenta and M7 cyan, each over the one below, with the supply
+straps of M5 to M7 among them. The route banks stand against the north edge
+at the west end. The CRC's partial sums leave only a few short M7 wires near
+the middle, where the single-tree CRC of earlier runs had a wide M7 patch
+(runs/crc.rst). The placement by unit is in
 doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 `flow/layout_picture.py`).
 
