@@ -22,21 +22,24 @@ the middle, where the single-tree CRC of earlier runs had a wide M7 patch
 doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 `flow/layout_picture.py`).
 
-**Status: not signed off.** Run `route-5` is the first `make signoff` from a
-clean checkout (commit 9f8485d, `ROUTE_PASSES=1 make signoff`): it rebuilt
-every stage to GDS, ran the whole `signoff run signoff/tlr.toml` in both
-modes at three corners, and ran our own scripts, in 15,530 s (4.3 hours;
-the flow 9,634 s, the sign-off command 5,395 s). Detailed routing was
-capped at one pass to fit that time, so 37,592 routing violations remain
-(6,116 after two passes in `route-4`). The sign-off run ended `SIGNOFF FAIL`
-with 19 checks passed, routing, drc, lvs, slack, clocks and electrical open
-in `signoff/pending`, and rtl and sdc failed only because their pending
-rows were no longer needed: both checks passed every comparison, and the
-rows are removed (runs/signoff.rst). Of the deck's markers in rules that
-sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's
-layout of the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and
-the V1.S.4 markers come from the router's via onto its CLK pin
-(runs/scan_flop_drc.rst).
+**Status: not signed off.** Run `route-6` (commit dcce11e, the CRC by column
+groups and the clock gates by column region) is the first routed block with
+zero router violations. It ran every stage from an empty build folder,
+detailed routing without a pass cap (seven passes, 89 minutes), and then
+`make signoff`, in 9,930 s in all (2.8 hours, runs/signoff.rst). The
+sign-off command ended `SIGNOFF FAIL` with 22 checks passed. Routing, drc,
+lvs and clocks failed only on their stale pending rows, which are removed:
+the block has no router violation, no violation in the judged DRC rules and
+a clean LVS trace. Slack and electrical stay open in `signoff/pending`, with
+setup 10.4 ps short on five CRC field endpoints, hold 13.7 ps short from a
+scan input, and 116 pins over the slew limit. Our clock skew script reads
+85.1 ps at SS against 80. The landed main differs from dcce11e only in
+splitting the CRC into one module per file, proved equal and tested, and no
+`make signoff` has yet run from a clean checkout of it. Of the deck's markers
+in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie
+in the kit's layout of the scan flop `SDFHx1_ASAP7_75t_L`, one of each in
+every flop, and the V1.S.4 markers come from the router's via onto its CLK
+pin (runs/scan_flop_drc.rst).
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -52,19 +55,20 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block (one routing pass, 37,592 violations left): worst slack -82.9 ps, 173 endpoints; -31.3 ps after repair at global route | `route-5` |
-| Hold at FF | met | sign-off: -10.5 ps, 317 endpoints (-5.5 ps at SS, -2.1 ps at TT) | `route-5` |
-| Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps | `route-4` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack -10.4 ps, 5 endpoints (CRC field); +5.2 ps after repair at global route | `route-6` |
+| Hold at FF | met | sign-off: -13.6 ps at FF, 13 endpoints (-13.7 ps at SS, -13.1 at TT), worst from `scan_in[13]` | `route-6` |
+| Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 73,809 cells at synthesis; 90,777 cells and 10 macros routed (window depth 6) | `route-5` |
-| Utilization at the outline | 46% | 46.20% of the core (`tests/utilization.tcl`) | `route-5` |
-| SLVT share | at most 28% of cells | 6.2% of 90,777 cells (`tests/slvt_share.tcl`) | `route-5` |
-| Core clock skew | 80 ps | 124.4 ps at SS, 99.6 at TT, 84.2 at FF on extracted parasitics (`tests/clock_skew.tcl`), from `u_lookup_b/result_type[1]` to `u_rewrite/rw_data[635]`; 41.6 ps at SS on placement parasitics in `cts-frozen` | `route-5` |
-| Power on the power virus | -- | 75.61 mW at TT (sign-off's power check, 22.10 mW of it in the macros) | `route-5` |
-| Macro power | 22.0 mW | 22.000 mW (`tests/macro_power.py` on sign-off's power table) | `route-5` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.11%, VSS 2.56% (`flow/ir.tcl`); sign-off's ir: 1.69% and 2.05% at 1x against 2.4% (estimates: typical-only SRAM models) | `route-5` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`; 15 core chains of 1,451 or 1,452 flops, the fabric chain of 106) | `route-5` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 90,727 cells and 10 macros routed (window depth 6) | `route-6` |
+| Utilization at the outline | 46% | 46.42% of the core (`tests/utilization.tcl`) | `route-6` |
+| SLVT share | at most 28% of cells | 12.4% of 90,727 cells (`tests/slvt_share.tcl`) | `route-6` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `route-6` |
+| Core clock skew | 80 ps | 85.1 ps at SS, 62.7 at TT, 51.5 at FF on extracted parasitics (`tests/clock_skew.tcl`), from `u_lookup_a/result_type[2]` to `u_parser/g_entry[1].pair[8]`; port register skew 28.6 ps | `route-6` |
+| Power on the power virus | -- | 73.25 mW at TT (sign-off's power check) | `route-6` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `route-6` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.48%, VSS 2.15% (`flow/ir.tcl`); sign-off's ir: 1.99% and 1.72% at 1x against 2.4% (estimates: typical-only SRAM models) | `route-6` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `route-6` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -80,30 +84,25 @@ CRC equivalence proof with its fault (25 s) beside them.
 
 In the order of the next pass (signoff/pending has each figure):
 
-- Detailed routing: 37,592 violations after the one pass of `route-5`
-  (6,116 after two passes in `route-4`), most of them end-of-line keep-out
-  and spacing on M2 and M4 between x = 125 and 400 um (the crossbar, CRC
-  and ingress), with M1 spacing between the pins of neighbouring cells.
-  They make sign-off's routing, drc and lvs checks fail. Of the 31,631
-  that the router's report lists, 56% lie at a pin of their own nets, nearly
-  all on M1 and M2, and those on M4 and above lie in the wiring
-  (`make route-violations`, runs/route.rst). A spread placement (`spread-1`,
-  now the flow's) cut the first pass's count by 8 to 9% at the points where
-  it could be compared, for 10% more wire. The first pass takes 40 minutes
-  and about 40 GB on twelve threads; why the router needs that much memory
-  is not known, and nothing large can run beside it.
-- Timing on the routed block: -82.9 ps of setup and -10.5 ps of hold,
-  908 pins over the slew limit at SS (CRC), port register skew of 46.6 ps
-  against 45.7, and core clock skew of 124.4 ps at SS against 80
-  (`tests/clock_skew.tcl`). The routed wires are longer than the global
-  routes that repair saw. A timing ECO (`flow/eco.tcl`) costs a whole
-  detailed route in this router, so it is not in the flow yet.
-- IR hot-spot fixes: the drop on the power-virus power is within the
-  limit (runs/ir_route.rst). The fix stages `ir_fix` (straps and via stacks
-  after placement) and `ir_clock` (clock buffers out of the hot tiles after
-  the tree) exist and were measured on copies of `route-5`'s databases
-  (runs/ir_fix.rst), but the main chain does not read their databases yet,
-  because their new M6 and M7 shapes have not been routed around.
+- A `make signoff` from a clean checkout of the landed main, with the
+  router uncapped. `route-6` took 2.8 hours stage by stage on commit
+  dcce11e, so it fits the six-hour bound with room.
+- The last timing misses of `route-6`: setup -10.4 ps on five CRC field
+  endpoints, hold -13.7 ps from `scan_in[13]`, 116 slew pins in the parser
+  and 8 to 14 capacitance pins in the rewrite unit. Repair at global route
+  had met all of them on the global routes' parasitics. A timing ECO on the
+  routed database (`flow/eco.tcl`) is the fix, and it is not yet a stage of
+  the flow: in this router it reroutes from the guides, which on this block
+  costs about as much as the first detailed route.
+- Core clock skew of 85.1 ps at SS against 80 on extracted parasitics. The
+  latest sinks are parser key pairs whose gated branches carry balance pads
+  sized on placement parasitics (runs/signoff.rst).
+- IR hot-spot fixes: the drop on the power-virus power is within the limit.
+  The fix stages `ir_fix` (straps and via stacks after placement) and
+  `ir_clock` (clock buffers out of the hot tiles after the tree) exist and
+  were measured on copies of `route-5`'s databases (runs/ir_fix.rst), but
+  the main chain does not read their databases yet. The hand-off views have
+  not been written from a routed block since `route-4`.
 - Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
