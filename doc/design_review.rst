@@ -225,7 +225,8 @@ and the Damietta-TLR interface specification.
      - The plan gives the counts, judges stage 3 on the timing report, and
        keeps the extra register as the fallback.
      - run ``crc-1``: tx register to CRC field 776 ps, +5.5 ps at SS on the
-       global routes (runs/crc.rst); detailed routing not yet run
+       global routes (runs/crc.rst); sign-off of the routed ``route-6``:
+       -10.4 ps on five CRC field endpoints, still open
    * - Timing of the gate enables (i)
      - A tx register load must reach ten gates over 270 um, and each gate's
        enable is checked at its clock pin, earlier than the flops'.
@@ -260,7 +261,8 @@ and the Damietta-TLR interface specification.
      - The plan gives each figure with its power and its limit (2.56% at
        1.25x against 3%, 2.05% at 1x against 2.4%), and notes that the runs
        predate the two changes.
-     - sign-off's ir check on the next routed block
+     - sign-off's ir check on ``route-6``: VDD 1.99%, VSS 1.72% at 1x
+       against 2.4 (runs/signoff.rst)
 
 Results on the routed block
 ---------------------------
