@@ -74,11 +74,11 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on an activity estimate, so they are estimates. `make ci` passed 7 of 7
-checks in a clean clone with an empty HOME (commit 6884342) in about 9.5
-minutes: the flow to global placement took 435 s, the early sign-off run 79 s
-and the floorplan check 15 s, with the function checks (168 s), the
-four-state simulation (7 s), the window-depth simulations (165 s) and the
-CRC equivalence proof with its fault (25 s) beside them.
+checks in a clean clone with an empty HOME (commit ebc82d1) in about eight
+minutes: the flow to global placement took 379 s, the early sign-off run 82 s
+and the floorplan check 14 s, with the function checks (157 s), the
+four-state simulation (6 s), the window-depth simulations (152 s) and the
+CRC equivalence proof with its fault (20 s) beside them.
 
 ## What is open
 
