@@ -195,6 +195,37 @@ has no fillers, so its map shows the empty sites dark):
 
 .. image:: ../doc/images/ir_fix_after.png
 
+On the routed block of ``route-6``
+----------------------------------
+
+``make ir-fix-routed NUM_CORES=4`` ran on the final database of ``route-6``
+with the power table of its sign-off run (73.25 mW), in the build folder of
+that run. Drops at 1.25 times the power, against 21.0 mV::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      17.38      2.48      1.99       4.06  (  46.7,  42.9)  clkbuf_5_10_0_clk_regs
+    VSS      15.02      2.15      1.72       4.30  (  46.7,  43.2)  clkbuf_5_10_0_clk_regs
+
+=================== ==================== ==================== ====================
+State               VDD worst (mV)       VSS worst (mV)       Worst VDD, VSS (%)
+=================== ==================== ==================== ====================
+before              17.38 (46.7, 42.9)   15.02 (46.7, 43.2)   2.48, 2.15
+after the straps    17.16 (46.7, 42.9)   13.14 (46.7, 43.2)   2.45, 1.88
+after the clock     14.53 (26.5, 92.6)   11.27 (53.4, 92.3)   2.08, 1.61
+step
+=================== ==================== ==================== ====================
+
+The north-edge spots over the egress register and the CRC of ``route-5`` are
+gone before any fix: the worst point on both rails is now one tree buffer of
+the register tree, ``clkbuf_5_10_0_clk_regs``, inside the macro zone
+(x = 11.9 to 117.2 um). The edge straps (four, plus 22 via stacks from M8 to M5) take
+little off it. The clock step moves that buffer, the only one of 5,280 in a
+hot tile, by 3.2 um, and the worst points become the BUFx12 drivers of two
+route banks' clock pins at the north edge of the macro zone. Both steps were
+laid over a copy of the routed block, whose wires were not routed again,
+so the after figures are estimates of a fix that the main chain does not
+yet make. Timing before and after was not compared.
+
 What the fix costs
 ------------------
 

@@ -602,6 +602,18 @@ with the expected message (an empty netlist, a filler in the netlist, no
 VDD pin in the LEF, the slow model in place of the fast one, a sourced
 script in an SDC, a truncated Liberty and an untimed output).
 
+Hand-off views of ``route-6``
+-----------------------------
+
+``make handoff NUM_CORES=4`` wrote the views from the final database of
+``route-6`` in 482 s and read each back (``handoff: PASS``): ``tlr.lef``
+with 2,227 pins and 80 M9 supply shapes, ``tlr.v`` and ``tlr_pg.v`` with
+90,737 instances, SPEF and Liberty for SS, TT and FF, and the SDC of both
+modes. The Liberty models give the core clock a latency of 495.7 ps at SS,
+364.9 at TT and 291.4 at FF, and the fabric clock 67.3, 48.7 and 38.8 ps.
+The views come from a block that still misses setup, hold and slew by the
+figures of its sign-off run (runs/signoff.rst), so they are not a release.
+
 Timing ECO after detailed routing
 ---------------------------------
 
