@@ -100,9 +100,12 @@ In the order of the next pass (signoff/pending has each figure):
 - IR hot-spot fixes: the drop on the power-virus power is within the limit.
   The fix stages `ir_fix` (straps and via stacks after placement) and
   `ir_clock` (clock buffers out of the hot tiles after the tree) exist and
-  were measured on copies of `route-5`'s databases (runs/ir_fix.rst), but
-  the main chain does not read their databases yet. The hand-off views have
-  not been written from a routed block since `route-4`.
+  were measured on copies of `route-5`'s and `route-6`'s databases
+  (runs/ir_fix.rst; on `route-6` the worst point is one register-tree
+  buffer in the macro zone, 2.48% at 1.25x before and 2.08% after both
+  steps, estimates), but the main chain does not read their databases yet.
+  The hand-off views of `route-6` are written and read back (runs/route.rst),
+  from a block that is not yet signed off.
 - Size: the block is about 80% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
