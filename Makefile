@@ -278,8 +278,8 @@ routed-picture:
 
 # global routing with repair on its parasitics
 grt: cts
-	$(call stage,grt,flow/grt.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/global_route.odb,\
-	    $(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,flow/grt.tcl flow/clock_trim.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/global_route.odb,\
+	    GRT_STEP=trim $(OPENROAD) flow/grt.tcl && $(OPENROAD) flow/grt.tcl)
 
 # detailed routing
 route: grt
@@ -294,9 +294,23 @@ route-violations:
 	VIOLATIONS_DB=$(BUILD)/global_route.odb VIOLATIONS_REPORT=$(ROUTE_REPORT) \
 	    $(OPENROAD) flow/route_violations.tcl | tee $(BUILD)/route_violations.txt
 
+# Timing, slew and clock skew ECO on the routed database: extraction,
+# then, only if something misses, pad trim, repair, the same detailed
+# routing passes as the route stage, and extraction of the result.
+ECO_INPUTS := flow/eco.tcl flow/clock_trim.tcl flow/extract.tcl flow/route.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS)
+.PHONY: eco
+eco: route
+	$(call stage,eco,$(ECO_INPUTS) $(BUILD)/route.odb,$(BUILD)/eco.odb,\
+	    $(OPENROAD) flow/eco.tcl && \
+	    if [ -e $(BUILD)/eco_repair.odb ]; then \
+	        ROUTE_INPUT=$(BUILD)/eco_repair.odb ROUTE_OUTPUT=$(BUILD)/eco.odb ROUTE_REPORTS=$(BUILD)/eco/route \
+	            $(OPENROAD) flow/route.tcl && \
+	        ECO_STEP=check $(OPENROAD) flow/eco.tcl; \
+	    fi)
+
 # filler, final database, DEF and GDS
-finish: route
-	$(call stage,finish,flow/finish.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/route.odb,$(BUILD)/final.gds,\
+finish: eco
+	$(call stage,finish,flow/finish.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/eco.odb,$(BUILD)/final.gds,\
 	    $(OPENROAD) flow/finish.tcl)
 
 # core clock skew at SS, TT and FF on the final database

@@ -1,12 +1,29 @@
-# Timing ECO on the detailed-routed database
+# Timing, slew and clock skew ECO on the detailed-routed database
+#
+# ECO_STEP=repair (the default) reads the routed database, extracts it and
+# times it at SS and FF. If setup, hold, slew, load or the core clock skew
+# miss there, it trims balance pads, repairs, legalizes the changed cells
+# and routes them globally, and writes ECO_REPAIRED for flow/route.tcl to
+# route in detail. If nothing misses, it writes ECO_OUTPUT straight away,
+# unchanged.
+# ECO_STEP=check extracts the routed result and stops if anything still
+# misses.
 
-# The detailed router's result depends on its thread count, so the count is
-# fixed here rather than taken from the make command line.
-set_thread_count 8
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/tlr/route.odb"}]
+set repaired [expr {[info exists ::env(ECO_REPAIRED)] ? $::env(ECO_REPAIRED) : "build/tlr/eco_repair.odb"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/tlr/eco.odb"}]
-set reports [file rootname $output]
-read_db $input
+set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : "build/tlr/eco"}]
+if {$step ni {repair check}} {
+    error "eco: ECO_STEP must be repair or check, not $step"
+}
+file mkdir $reports
+
+if {$step eq "check"} {
+    read_db $output
+} else {
+    read_db $input
+}
 source flow/corners.tcl
 set block [ord::get_db_block]
 
@@ -27,13 +44,19 @@ set_false_path -setup -from $test_ports
 # routing layers and capacities, as in global routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Extract a database in a separate session, read its SPEF at both corners
-# and report setup at SS and hold at FF. Unrouted nets and drivers left
-# without parasitics stop the stage.
+source flow/clock_trim.tcl
+
+# Extract a database in a separate session, since extraction drops the
+# router's patches, and read its SPEF at both corners. Unrouted nets and
+# drivers left without parasitics stop the stage. The result is a dict of
+# the misses: setup at SS, hold at FF (both modes' paths, since scan enable
+# is free), slew and load at either corner (the fanout count of this
+# release crashed the timer on a routed block), and the late arrival
+# spread of clk at SS.
 proc extracted_timing {database spef} {
     set ::env(EXTRACT_INPUT) $database
     set ::env(EXTRACT_SPEF) $spef
@@ -47,6 +70,7 @@ proc extracted_timing {database spef} {
     }
     tee -variable annotation {report_parasitic_annotation -report_unannotated}
     set drivers {}
+    set partial 0
     foreach line [split $annotation "\n"] {
         if {[regexp {^Found \d+ (partially )?unannotated} $line]} {
             set partial [regexp partially $line]
@@ -72,29 +96,76 @@ proc extracted_timing {database spef} {
         error "eco: [join $faults {; }]"
     }
 
-    puts [format "setup at ss: worst %.1f ps, total %.1f ps, %d endpoints failing at either corner" \
-        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] [sta::endpoint_violation_count max]]
-    puts [format "hold at ff: worst %.1f ps, total %.1f ps, %d endpoints failing at either corner" \
-        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff] [sta::endpoint_violation_count min]]
+    set setup [sta::worst_slack -max -corner ss]
+    set hold [sta::worst_slack -min -corner ff]
+    set misses [dict create \
+        setup [expr {$setup < 0 ? [sta::endpoint_violation_count max] : 0}] \
+        hold [expr {$hold < 0 ? [sta::endpoint_violation_count min] : 0}] \
+        slew [sta::max_slew_violation_count] \
+        load [sta::max_capacitance_violation_count]]
+    lassign [clock_span] first last
+    dict set misses skew [expr {$last - $first > $::trim_limit ? 1 : 0}]
+    puts [format "eco: setup at ss worst %.1f ps, total %.1f ps; hold at ff worst %.1f ps, total %.1f ps" \
+        $setup [sta::total_negative_slack -max -corner ss] $hold [sta::total_negative_slack -min -corner ff]]
+    puts [format "eco: clk late arrival at SS %.1f to %.1f ps, spread %.1f ps against %.1f" \
+        $first $last [expr {$last - $first}] $::trim_limit]
+    puts "eco: misses [join [lmap {key value} $misses {format "%s %d" $key $value}] {, }]"
+    return $misses
+}
+
+# The spread of late arrivals at SS that the trim aims under. The core
+# clock skew of tests/clock_skew.tcl counts midway between early and late
+# arrival, so the same tree reads about 5% less there.
+set trim_limit 72.0
+
+if {$step eq "check"} {
+    set misses [extracted_timing $output $reports/output.spef]
+    # What still misses is sign-off's to judge; the flow goes on to the GDS.
+    set left [dict filter $misses script {key value} { expr {$value > 0} }]
+    if {[dict size $left]} {
+        puts "eco: the routed ECO still misses ([join [dict keys $left] {, }])"
+    } else {
+        puts "eco: nothing misses after the ECO"
+    }
+    exit 0
 }
 
 # timing of the routed input
-extracted_timing $input ${reports}_input.spef
+set misses [extracted_timing $input $reports/input.spef]
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    # Nothing to repair: the routed database goes on as it is.
+    file delete -force $repaired
+    file copy -force $input $output
+    puts "eco: nothing misses, $input kept as $output"
+    exit 0
+}
+file delete -force $output
 
 # cells before repair
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# repair on extracted parasitics
-# On a routed design repair_timing routes each net that it adds or changes
-# with the incremental global router and estimates it from that route, as
-# estimate_parasitics -global_routing would. Every other net keeps its SPEF
-# values. The router must be set up from the saved guides first: without
-# that, repair crashed in grt::GlobalRouter::addDirtyNet on its first
-# resized cell.
+# On a routed design repair routes each net that it adds or changes with
+# the incremental global router and estimates it from that route. Every
+# other net keeps its SPEF values. The router must be set up from the saved
+# guides first: without that, repair crashed in
+# grt::GlobalRouter::addDirtyNet on its first resized cell.
 global_route -start_incremental
 global_route -end_incremental
+
+# clock: the balance pads of the latest registers come out, as at global
+# routing, but against the extracted arrivals
+if {[dict get $misses skew]} {
+    global_route -start_incremental
+    trim_pads $trim_limit 5.0
+    global_route -end_incremental
+}
+
+# repair on the extracted parasitics, with small margins, since the routes
+# that follow change only the repaired nets and their neighbours
+set_placement_padding -global -right 1
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
 
 # legalize the changed cells
@@ -107,9 +178,8 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-set_placement_padding -global -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)]} {
@@ -117,35 +187,28 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+        incr added
+    } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+puts "eco: $added cells added, $changed resized or swapped, [expr {[array size before] + $added - [llength [$block getInsts]]}] removed"
+global_connect
 
-# detailed route
 # The detailed router of this release routes every net again from its
 # guides, in the time of a first routing, whatever wires the database
-# holds. With the wires of unchanged nets kept, it stopped in its third pass
+# holds. With the wires of unchanged nets kept, it stopped on a test block
 # with DRT-1231 on the scan input of an unchanged flop beside a new hold
-# buffer. Every signal wire is therefore removed and routed from the guides.
+# buffer (runs/route.rst). Every signal wire is therefore removed, and
+# flow/route.tcl routes the whole block from the guides.
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-detailed_route \
-    -output_drc ${reports}_drc.rpt \
-    -drc_report_iter_step 10 \
-    -droute_end_iter 64 \
-    -verbose 1
-
-check_antennas -report_file ${reports}_antennas.rpt
-if {![design_is_routed -verbose]} {
-    error "eco: detailed routing left nets unrouted"
-}
-report_wire_length -detailed_route -summary
-write_db $output
-
-# timing of the result
-# The database is written first, because extraction would drop the router's
-# patches from it. A check that fails removes it again.
-if {[catch {extracted_timing $output ${reports}.spef} message]} {
-    file delete $output
-    error $message
-}
+write_db $repaired

@@ -1,7 +1,7 @@
 # Filler cells, supply connections, final database, DEF and GDS
 set_thread_count $::env(NUM_CORES)
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_db build/tlr/route.odb
+read_db build/tlr/eco.odb
 source flow/corners.tcl
 set block [ord::get_db_block]
 

@@ -3,7 +3,17 @@
 # The detailed router's result depends on its thread count, so the count is
 # fixed here rather than taken from the make command line.
 set_thread_count 8
-read_db build/tlr/cts.odb
+
+# The stage runs in two sessions. GRT_STEP=trim routes the tree stage's
+# database globally, trims balance pads on those routes and writes
+# build/tlr/trim.odb; the default step routes that again and repairs. With
+# the trim and the repair in one session, repair_design stopped on EST-0104
+# (inconsistent parasitics state) even after a second full global route.
+set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "repair"}]
+if {$step ni {trim repair}} {
+    error "grt: GRT_STEP must be trim or repair, not $step"
+}
+read_db [expr {$step eq "trim" ? "build/tlr/cts.odb" : "build/tlr/trim.odb"}]
 source flow/corners.tcl
 
 # functional constraints, propagated clocks
@@ -51,6 +61,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
+# balance pads trimmed on the global routes (flow/clock_trim.tcl)
+# Pads come out under which every register is over 60 ps later than the
+# earliest one of the tree, and would still be 5 ps later without the pad.
+source flow/clock_trim.tcl
+if {$step eq "trim"} {
+    trim_pads 60.0 5.0
+    write_db build/tlr/trim.odb
+    exit 0
+}
+lassign [clock_span] first last
+puts [format "clock trim: clk late arrival at SS after the trim %.1f to %.1f ps" $first $last]
+
 # repair at SS and FF
 # Repair runs on the global-route parasitics, with the nets that it adds
 # estimated from placement. Only the legalization after each repair is
@@ -59,14 +81,40 @@ report_tns -max -digits 1
 # took about 25 minutes for 4,000 endpoints. A 20 ps hold margin, tried
 # because hold at FF lost 15 ps from global to detailed route in route-4,
 # found 17,089 endpoints inside it (1,156 at 5 ps) and had not finished
-# after 50 minutes, so the margin stays at 5 ps.
+# after 50 minutes.
+#
+# The margins come from route-6, the first block routed clean, against its
+# own global route: setup at SS went from +5.2 to -10.4 ps, hold at FF from
+# +5.0 to -5.2 ps between registers, and to -13.7 ps from the scan inputs,
+# whose budget counts from the mean clock arrival while their first flops
+# moved later with the routed tree. Slew at SS reached 416 ps against the
+# 320 of the Liberty on nets that the global routes held under the limit,
+# and load 25.9 fF against 23.0. Repair therefore aims at 20 ps of setup,
+# 12 ps of hold, 15 ps more on the input ports' minimum budgets, and slew
+# and load 30% and 15% under the limits.
+set slew_margin 30
+set cap_margin 15
+set setup_margin 20
+set hold_margin 12
+set port_hold_margin 15
 set_placement_padding -global -right 1
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
+
+# The input ports' minimum budgets are lowered for repair alone and set
+# back from the constraints once it is done.
+proc port_minimum_budgets {offset} {
+    set_input_delay {*}$::core -min [expr {-$offset}] $::core_inputs
+    set_input_delay {*}$::core -min [expr {-$offset}] $::core_scan_in
+    set_input_delay {*}$::fabric -min [expr {-$offset}] $::fabric_inputs
+    set_input_delay {*}$::fabric -min [expr {-$offset}] [get_ports {scan_in[15]}]
+}
+port_minimum_budgets $port_hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+port_minimum_budgets 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair.rpt

@@ -6,7 +6,12 @@
 # 8.4 at eight, in 27.8 GB against 27.3, so the router's memory is mostly
 # the design's.
 set_thread_count 12
-read_db build/tlr/global_route.odb
+# ROUTE_INPUT, ROUTE_OUTPUT and ROUTE_REPORTS let the ECO stage route its
+# repaired database with the same passes.
+set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "build/tlr/global_route.odb"}]
+set output [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "build/tlr/route.odb"}]
+set reports [expr {[info exists ::env(ROUTE_REPORTS)] ? $::env(ROUTE_REPORTS) : "build/tlr/route"}]
+read_db $input
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # passes
@@ -51,7 +56,7 @@ if {[info exists ::env(ROUTE_STOP_AT)] && $::env(ROUTE_STOP_AT) ne ""} {
 
 detailed_route \
     -single_step_dr \
-    -output_drc build/tlr/route_drc.rpt \
+    -output_drc ${reports}_drc.rpt \
     -verbose 1
 
 set longest 0
@@ -76,9 +81,9 @@ foreach pass [lrange $passes 0 [expr {$max_passes - 1}]] {
 drt::step_end
 puts "route: $done passes, $violations violations"
 
-check_antennas -report_file build/tlr/route_antennas.rpt
+check_antennas -report_file ${reports}_antennas.rpt
 if {![design_is_routed -verbose]} {
     error "detailed routing left nets unrouted"
 }
 report_wire_length -detailed_route -summary
-write_db build/tlr/route.odb
+write_db $output
