@@ -81,7 +81,8 @@ puts [format "clock trim: clk late arrival at SS after the trim %.1f to %.1f ps"
 # took about 25 minutes for 4,000 endpoints. A 20 ps hold margin, tried
 # because hold at FF lost 15 ps from global to detailed route in route-4,
 # found 17,089 endpoints inside it (1,156 at 5 ps) and had not finished
-# after 50 minutes.
+# after 50 minutes. A 12 ps margin found 2,944 endpoints (-19.7 ps worst,
+# -5.1 ns in all) on route-6's tree and had not finished after 28 minutes.
 #
 # The margins come from route-6, the first block routed clean, against its
 # own global route: setup at SS went from +5.2 to -10.4 ps, hold at FF from
@@ -90,12 +91,13 @@ puts [format "clock trim: clk late arrival at SS after the trim %.1f to %.1f ps"
 # moved later with the routed tree. Slew at SS reached 416 ps against the
 # 320 of the Liberty on nets that the global routes held under the limit,
 # and load 25.9 fF against 23.0. Repair therefore aims at 20 ps of setup,
-# 12 ps of hold, 15 ps more on the input ports' minimum budgets, and slew
-# and load 30% and 15% under the limits.
+# 8 ps of hold, 15 ps more on the input ports' minimum budgets, and slew
+# and load 30% and 15% under the limits. Hold misses between registers that
+# routing still opens are left to the ECO stage.
 set slew_margin 30
 set cap_margin 15
 set setup_margin 20
-set hold_margin 12
+set hold_margin 8
 set port_hold_margin 15
 set_placement_padding -global -right 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
