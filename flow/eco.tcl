@@ -104,18 +104,20 @@ proc extracted_timing {database spef} {
         slew [sta::max_slew_violation_count] \
         load [sta::max_capacitance_violation_count]]
     lassign [clock_span] first last
-    dict set misses skew [expr {$last - $first > $::trim_limit ? 1 : 0}]
+    dict set misses skew [expr {$last - $first > $::skew_trigger ? 1 : 0}]
     puts [format "eco: setup at ss worst %.1f ps, total %.1f ps; hold at ff worst %.1f ps, total %.1f ps" \
         $setup [sta::total_negative_slack -max -corner ss] $hold [sta::total_negative_slack -min -corner ff]]
     puts [format "eco: clk late arrival at SS %.1f to %.1f ps, spread %.1f ps against %.1f" \
-        $first $last [expr {$last - $first}] $::trim_limit]
+        $first $last [expr {$last - $first}] $::skew_trigger]
     puts "eco: misses [join [lmap {key value} $misses {format "%s %d" $key $value}] {, }]"
     return $misses
 }
 
-# The spread of late arrivals at SS that the trim aims under. The core
-# clock skew of tests/clock_skew.tcl counts midway between early and late
-# arrival, so the same tree reads about 5% less there.
+# The core clock skew of tests/clock_skew.tcl counts midway between early
+# and late arrival: on route-6 it read 85.1 ps at SS where the late
+# arrivals spread over 92.1 ps here. A late spread over 80 ps (about 74 ps
+# of skew) calls for the trim, which then aims under 72 ps.
+set skew_trigger 80.0
 set trim_limit 72.0
 
 if {$step eq "check"} {
