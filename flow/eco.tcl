@@ -53,9 +53,9 @@ source flow/clock_trim.tcl
 # Extract a database in a separate session, since extraction drops the
 # router's patches, and read its SPEF at both corners. Unrouted nets and
 # drivers left without parasitics stop the stage. The result is a dict of
-# the misses: setup at SS, hold at FF (both modes' paths, since scan enable
-# is free), slew and load at either corner (the fanout count of this
-# release crashed the timer on a routed block), and the late arrival
+# the misses: setup at SS, hold at FF and SS (both modes' paths, since
+# scan enable is free), slew and load at either corner (the fanout count of
+# this release crashed the timer on a routed block), and the late arrival
 # spread of clk at SS.
 proc extracted_timing {database spef} {
     set ::env(EXTRACT_INPUT) $database
@@ -98,15 +98,16 @@ proc extracted_timing {database spef} {
 
     set setup [sta::worst_slack -max -corner ss]
     set hold [sta::worst_slack -min -corner ff]
+    set slow_hold [sta::worst_slack -min -corner ss]
     set misses [dict create \
         setup [expr {$setup < 0 ? [sta::endpoint_violation_count max] : 0}] \
-        hold [expr {$hold < 0 ? [sta::endpoint_violation_count min] : 0}] \
+        hold [expr {min($hold, $slow_hold) < 0 ? [sta::endpoint_violation_count min] : 0}] \
         slew [sta::max_slew_violation_count] \
         load [sta::max_capacitance_violation_count]]
     lassign [clock_span] first last
     dict set misses skew [expr {$last - $first > $::skew_trigger ? 1 : 0}]
-    puts [format "eco: setup at ss worst %.1f ps, total %.1f ps; hold at ff worst %.1f ps, total %.1f ps" \
-        $setup [sta::total_negative_slack -max -corner ss] $hold [sta::total_negative_slack -min -corner ff]]
+    puts [format "eco: setup at ss worst %.1f ps, total %.1f ps; hold at ff worst %.1f ps, total %.1f ps; hold at ss worst %.1f ps" \
+        $setup [sta::total_negative_slack -max -corner ss] $hold [sta::total_negative_slack -min -corner ff] $slow_hold]
     puts [format "eco: clk late arrival at SS %.1f to %.1f ps, spread %.1f ps against %.1f" \
         $first $last [expr {$last - $first}] $::skew_trigger]
     puts "eco: misses [join [lmap {key value} $misses {format "%s %d" $key $value}] {, }]"

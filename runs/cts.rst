@@ -257,3 +257,45 @@ against the 80 ps limit is still open, and sign-off's timing, port skew and
 IR checks on this tree. Verilator's lint warns (MULTIDRIVEN) that the data
 registers are now written from several processes with different clocks;
 the bench and the window-depth runs are not affected.
+
+Balance pads trimmed on the global routes
+-----------------------------------------
+
+On the extracted parasitics of ``route-6`` the core skew was 85.1 ps at SS
+against 80 (``tests/clock_skew.tcl``). The latest 40 registers were all
+parser key pairs under the gates of entries 1, 19 and 22, and each sat
+behind balance pads that the tree stage had sized on placement
+parasitics: 13 registers lay more than 73 ps after the earliest one, 30
+more than 68 ps (``u_parser/g_entry[1].pair[8]`` at 501.4 ps, with a pad
+of its own, ``clock_pad_940``). The earliest registers are the free ones of
+pipe A near the root (``u_lookup_a/result_type[2]`` at 416.3 ps).
+
+The global-route stage now runs in two sessions. The first routes the tree
+stage's database, walks the tree from the root on the global routes'
+parasitics (``flow/clock_trim.tcl``) and takes out each balance pad under
+which every register is over 60 ps later than the earliest register of the
+tree and would still be 5 ps later without the pad's measured delay. The
+second session routes the trimmed database again and repairs. With both in
+one session, ``repair_design`` stopped on ``EST-0104`` (inconsistent
+parasitics state), even after a second full global route.
+
+On the tree database of ``route-6`` (commit dcce11e), the first session
+printed::
+
+    clock trim: clk late arrival at SS 478.5 to 573.5 ps
+    clock trim: 55 pads removed
+
+and the second, on its own global routes::
+
+    clock trim: clk late arrival at SS after the trim 480.1 to 546.7 ps
+
+so the late spread at SS on the global routes fell from 95.0 to 66.6 ps.
+Late arrivals carry the 5% late derate and are counted from the clock
+source, so they read higher than the midway arrivals of
+``tests/clock_skew.tcl``. The skew on extracted parasitics after the trim
+comes from the closure run (runs/route.rst).
+
+The ECO stage after detailed routing (``flow/eco.tcl``) uses the same
+procedure on extracted parasitics: a late spread over 80 ps at SS starts
+it, and it then takes out pads above 72 ps. On the routed database of
+``route-6`` the spread there was 92.1 ps and the trim took out three pads.
