@@ -642,3 +642,84 @@ one. On the small test block (20,957 nets, 4 threads) we found:
 On the full block an ECO therefore costs a whole detailed route, over three
 and a half hours on eight threads in ``route-3``, so closure at this size
 rests on repair at global route.
+
+Closure run (``close-1``)
+-------------------------
+
+``close-1`` is ``make signoff`` in a fresh clone of the landed main, in an
+empty build folder, with the router uncapped. It began at commit a8c0a79
+and was stopped twice between stages to take in commits that changed only
+files no finished stage reads (the ECO stage's trigger and ``tests/signoff.sh``'s
+hand-off step): after placement (78734b4) and after the tree (f458ac9).
+Each time ``make signoff`` ran again in the same folder and kept the
+finished stages, whose input hashes were unchanged. Every stage from global
+routing on, the sign-off command and our scripts ran at f458ac9.
+
+Against ``route-6`` it brings three changes, each from that run's misses:
+
+- The global-route stage trims balance pads on the global routes' parasitics
+  (runs/cts.rst): 52 pads came out, and the late arrival of ``clk`` at SS
+  spread over 65.8 ps (479.4 to 545.2 ps) instead of 101.0 ps (477.9 to
+  578.9 ps).
+- Repair at global route aims at 20 ps of setup, 8 ps of hold, 15 ps more
+  on the input ports' minimum budgets, and slew and load 30% and 15% under
+  the limits (``flow/grt.tcl``), from ``route-6``'s losses between its
+  global routes and its extraction: setup +5.2 to -10.4 ps, hold between
+  registers +5.0 to -5.2 ps, hold from the scan inputs to -13.7 ps, and 116
+  slew pins where the global routes had none.
+- A timing ECO stage after detailed routing (``flow/eco.tcl``) extracts the
+  routed block and times it at SS and FF. Only if setup, hold, slew, load or
+  the late clock spread miss does it trim pads, repair, and route the block
+  again with the route stage's passes.
+
+Global route, against ``route-6``:
+
+================================= ================= =================
+Figure                            route-6           close-1
+================================= ================= =================
+wire before repair                1,118 mm          1,118 mm
+before repair, setup / hold       -37.7 / -11.1 ps  -38.9 / -10.7 ps
+                                                    (after the trim)
+slew and load repair              58 buffers in     631 buffers in
+                                  33 nets           310 nets, 200
+                                                    resized
+setup endpoints, cells resized    151, 40           145, 133
+hold endpoints, buffers           252, 196          1,552, 1,578
+after repair, setup / hold        +5.2 / +5.0 ps    +20.1 / +6.6 ps
+wire after repair                 913 mm            920 mm
+cells after repair                90,737            92,626
+stage time                        375 s (7 thr.)    1,486 s (8 thr.)
+================================= ================= =================
+
+Hold repair took most of the stage: with a 12 ps margin on the same tree
+it found 2,944 endpoints and had not ended after 28 minutes, so the margin
+is 8 ps and the ECO stage is left to mend what routing still opens.
+
+Detailed routing ran alone on twelve threads, seven passes, in 5,435 s, with
+a peak of 41.5 GB::
+
+    route: pass 0 {7  0 3  8   0  8 0.95 1 true} 32022 violations, 22.7 min
+    route: pass 1 {7 -2 3  8   8  8 0.95 1 true} 4483 violations, 32.6 min
+    route: pass 2 {7 -5 3  8   8  8 0.95 1 true} 2769 violations, 20.5 min
+    route: pass 3 {7 0 8 8 32 8 0.95 0 false} 72 violations, 10.0 min
+    route: pass 4 {7 -1 8 8 32 8 0.95 0 false} 16 violations, 1.1 min
+    route: pass 5 {7 -2 8 8 32 8 0.95 0 false} 9 violations, 0.5 min
+    route: pass 6 {7 -3 8 8 32 8 0.95 0 false} 0 violations, 2.3 min
+    route: 7 passes, 0 violations
+
+The router's summary gives 934.7 mm of wire (M2 136.2, M3 278.2, M4 324.3,
+M5 87.0, M6 105.9, M7 3.1 mm), 1,131,942 vias and no antenna violation.
+
+The ECO stage extracted the routed block and found nothing to mend, so it
+passed the routed database on unchanged in 159 s::
+
+    eco: setup at ss worst 2.1 ps, total 0.0 ps; hold at ff worst 0.4 ps, total 0.0 ps; hold at ss worst 13.6 ps
+    eco: clk late arrival at SS 448.5 to 507.5 ps, spread 59.1 ps against 80.0
+    eco: misses setup 0, hold 0, slew 0, load 0, skew 0
+    eco: nothing misses, build/tlr/route.odb kept as build/tlr/eco.odb
+
+Its repair and rerouting path therefore did not run in ``close-1``. On
+``route-6``'s routed database the repair step ran (3 pads trimmed, 389 cells
+added, 18 resized) and its detailed routing started from the saved guides;
+that routing was stopped in its first pass to free the memory for this run,
+so no routed result of the ECO's repair path exists yet.

@@ -7,6 +7,16 @@ synth = "build/tlr/synth.v"
 odb = "build/tlr/final.odb"
 gds = "build/tlr/final.gds"
 
+# hand-off views: the committed abstract and timing models must equal the
+# ones that make handoff writes from this build's final database
+[[rebuilt]]
+committed = "views/tlr.lef"
+built = "build/tlr/handoff/tlr.lef"
+
+[[rebuilt]]
+committed = "views/tlr_*.lib"
+built = "build/tlr/handoff/tlr_*.lib"
+
 # modes
 [[mode]]
 name = "func"

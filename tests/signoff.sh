@@ -1,6 +1,6 @@
 #!/bin/bash
-# Full sign-off: every flow stage to GDS, the sign-off command, our own
-# scripts and the hand-off views
+# Full sign-off: every flow stage to GDS, the hand-off views, the sign-off
+# command and our own scripts
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_run
@@ -42,10 +42,9 @@ fi
 bash tests/scan_shift.sh build/tlr/final.odb build/tlr/scan_chains.txt > build/signoff_run/scan_shift.log 2>&1 &
 shift_job=$!
 
-# The hand-off views are written and read back beside the sign-off command
-# too, on four threads.
-make handoff NUM_CORES=4 > build/signoff_run/handoff.log 2>&1 &
-handoff_job=$!
+# The hand-off views are written and read back before the sign-off
+# command, whose rebuilt check compares them with the committed ones.
+step handoff make handoff NUM_CORES=$threads
 
 # The scripts that read only the final database run one after another
 # beside the sign-off command; their verdicts are counted after it.
@@ -81,15 +80,6 @@ else
     failed=$((failed + 1))
     echo "FAIL  scan_shift, see build/signoff_run/scan_shift.log"
     tail -20 build/signoff_run/scan_shift.log
-fi
-
-if wait $handoff_job; then
-    passed=$((passed + 1))
-    echo "PASS  handoff"
-else
-    failed=$((failed + 1))
-    echo "FAIL  handoff, see build/signoff_run/handoff.log"
-    tail -20 build/signoff_run/handoff.log
 fi
 
 echo "signoff: $passed passed, $failed failed, $(( $(date +%s) - started )) s"
