@@ -167,19 +167,43 @@ measured chain lengths are in runs/.
 Hand-off views
 --------------
 
-=========== =================================================== ==============
-View        Content                                             Target
-=========== =================================================== ==============
-GDS         final layout                                        ``make views``
-LEF         abstract with outline, pins, M9 supply pins and     ``make views``
-            obstructions
-Liberty     timing model of the block at the slow and fast      ``make views``
-            corners
-netlist     final Verilog netlist, scan chains stitched         ``make views``
-SPEF        parasitics extracted from the final layout, one     ``make views``
-            file per corner
-SDC         constraints of the func and shift modes             ``make views``
-=========== =================================================== ==============
+=========== =================================================== ================
+View        Content                                             File
+=========== =================================================== ================
+GDS         final layout                                        ``tlr.gds``
+LEF         abstract with outline, pins, M9 supply pins and     ``tlr.lef``
+            obstructions (committed in views/)
+Liberty     timing model at SS, TT and FF, one corner per       ``tlr_SS.lib``
+            session (committed in views/)                       and so on
+netlist     final Verilog netlist without and with supplies,    ``tlr.v``,
+            scan chains stitched, fillers and taps left out     ``tlr_pg.v``
+SPEF        parasitics extracted from the final layout, one     ``tlr_SS.spef``
+            file per corner                                     and so on
+SDC         constraints of the func and shift modes             ``tlr_func.sdc``
+=========== =================================================== ================
+
+``make handoff`` writes them into build/tlr/handoff/ from the final database
+(``flow/handoff.tcl``), each step in an OpenROAD session of its own, and
+reads every view back: the LEF against the block's ports and supply shapes,
+both netlists by instance count, and each Liberty model for a latency and
+output arc at every clock, slower corners later. The Liberty models are
+written from the constraints without ``set_driving_cell``, so that the
+clock port's driver is not counted into every arc. Sign-off's rebuilt
+check compares the committed LEF and Liberty with the ones just built.
+
+From run ``close-1`` (runs/signoff.rst), the models give:
+
+====== =========== =========== ============ ============
+Corner clk latency clk to out  hclk latency hclk to out
+====== =========== =========== ============ ============
+SS     476.6 ps    710.0 ps    67.4 ps      217.7 ps
+TT     352.3 ps    518.1 ps    48.7 ps      151.1 ps
+FF     289.9 ps    407.6 ps    38.8 ps      114.5 ps
+====== =========== =========== ============ ============
+
+Paths through the SRAM macros rest on their typical-only timing model, so
+their arcs are estimates. ``close-1`` still has one driver pin over its
+capacitance limit at FF (README, What is open).
 
 The power-virus IR map goes with these views. ``make ir`` draws it from the
 final database and the instance power of sign-off's power check, at 1.25

@@ -1,3 +1,106 @@
+Sign-off run of close-1
+=======================
+
+``close-1`` is ``make signoff`` in a fresh clone of the landed main with an
+empty build folder and the router uncapped (runs/route.rst, section Closure
+run). It began at commit a8c0a79 and was stopped and resumed twice between
+stages, in the same folder, to take in commits that changed no input of a
+finished stage; every stage from global routing on, the sign-off command
+and our scripts ran at commit f458ac9.
+
+============== ======= ==============================================
+Stage          Time    Note
+============== ======= ==============================================
+synthesis      132 s
+floorplan      13 s
+scan swap      23 s
+power grid     81 s
+placement      423 s
+scan stitch    59 s
+clock tree     418 s
+global route   1,486 s two sessions, the pad trim and the repair
+detailed route 5,435 s twelve threads, seven passes, 0 violations
+ECO            159 s   extraction only: nothing missed
+finish         198 s
+sign-off       3,204 s the command about 2,850 s, our scripts and the
+                       hand-off views beside it
+total          11,631 s about 3.2 hours
+============== ======= ==============================================
+
+The sign-off command ended::
+
+    SIGNOFF FAIL tlr (not signed off): 26 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack failed only on its pending row: every other slack item passed and
+the check reported that nothing fails under the row, so the row is removed.
+Electrical has one pin open:
+
+    fail capacitance/func/FF: 1 pins over; worst u_rewrite/_08161_/Y 23.17 fF (at most 23.04)
+
+and the same pin in shift mode. Slew is clean at every corner, and so is
+capacitance at SS and TT. The flow's own timer, with the SS and FF
+Liberty loaded in one session on the ECO stage's extraction, reports the
+same net at 23.173 fF (``report_net -corner ff``) but counts no capacitance
+violation (``sta::max_capacitance_violation_count`` 0, ``report_check_types
+-max_capacitance -violators`` empty), so neither repair nor the ECO stage
+acted on it. Sign-off times one corner at a time.
+
+Timing by mode and corner, from sign-off's reports (worst slack; no
+endpoint fails, so every TNS is 0):
+
+====== ====== ========== ========
+Mode   Corner Setup      Hold
+====== ====== ========== ========
+func   SS     +2.1 ps    +13.6 ps
+func   TT     +133.6 ps  +5.0 ps
+func   FF     +182.0 ps  +0.4 ps
+shift  SS     +699.6 ps  +13.6 ps
+shift  TT     +768.6 ps  +5.0 ps
+shift  FF     +807.6 ps  +0.4 ps
+====== ====== ========== ========
+
+Our own scripts (``tests/signoff.sh``), all on the final database:
+
+================== ====== =====================================================
+Script             Result Figures
+================== ====== =====================================================
+xcheck             pass   no control output unknown after reset
+clock_skew         pass   57.5 ps at SS (insertion 419.2 to 476.7 ps, mean
+                          446.6), 44.6 at TT (307.7 to 352.3), 45.9 at FF
+                          (243.1 to 289.0) against 80
+slvt_share         pass   12.3% of 92,626 cells, limit 28%
+utilization        pass   46.84% of the core (target 46% +/- 1)
+macro_power        pass   on sign-off's power table
+ir                 pass   VDD 2.53%, VSS 2.19% at 1.25 times the power-virus
+                          power against 3%, both worst at
+                          ``clkbuf_5_10_0_clk_regs`` (46.7, 42.9 um); 2.02 and
+                          1.75% at 1x (estimates, typical-only SRAM models)
+own_faults         pass   each of our checks fails on its bad input
+scan_shift         pass   16 of 16 chains
+handoff            pass   views written and read back, 514 s
+================== ====== =====================================================
+
+``tests/signoff.sh`` counted the sign-off command as its one failure
+(``signoff: 10 passed, 1 failed, 10482 s``, the time of the resumed part).
+
+Sign-off's figures: 92,626 cells, 16,355 um2 of cells, 934.7 mm of wire,
+73.77 mW at TT on the power-virus run; 47,676 DRC markers in the 15 rules
+that stock blocks break too, none in the judged rules; LVS clean. The
+figures went to runs/signoff.csv.
+
+Second sign-off on the same build
+---------------------------------
+
+With the slack row removed, the hand-off LEF and Liberty of ``close-1``
+committed in views/ and listed under ``[[rebuilt]]``, and ``make handoff``
+run again at that commit (426 s, ``handoff: PASS``), ``signoff run
+signoff/tlr.toml -j 8 --record`` ran again on the same final database at
+commit acd3303: SIGNOFF OPEN, 28 passed, with electrical open on the same pin (23.17 fF at FF) and rebuilt passing 4 of 4 items, in 2,614 s::
+
+    SIGNOFF OPEN tlr (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+It wrote the same figures to runs/signoff.csv as the first run.
+
 Sign-off run of route-6
 =======================
 
