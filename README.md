@@ -71,11 +71,11 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on an activity estimate, so they are estimates. `make ci` passed 7 of 7
-checks in a clean clone with an empty HOME (commit f458ac9) in about nine
-minutes: the flow to global placement took 378 s, the early sign-off run 87 s
-and the floorplan check 15 s, with the function checks (169 s), the
-four-state simulation (9 s), the window-depth simulations (162 s) and the
-CRC equivalence proof with its fault (22 s) beside them.
+checks in a clean clone with an empty HOME (commit f81be0e) in about eight
+minutes: the flow to global placement took 371 s, the early sign-off run 83 s
+and the floorplan check 12 s, with the function checks (159 s), the
+four-state simulation (7 s), the window-depth simulations (152 s) and the
+CRC equivalence proof with its fault (21 s) beside them.
 
 ## What is open
 
@@ -103,7 +103,7 @@ In the order of the next pass (signoff/pending has each figure):
 - Hold buffers: all 3,992 lie on paths from input ports, 1,043 of their
   pins on the ingress registers behind `rx_*` (runs/hold.rst); their cause
   is the ports' minimum budget.
-- Size: the block is about 80% over the planned 50,000 instances. The
+- Size: the block is about 85% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
 
