@@ -50,6 +50,23 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 source flow/clock_trim.tcl
 
+# Slew and load misses. The violation counts of this release can read 0
+# where a pin misses: on close-1's routed block, with SS and FF loaded or FF
+# alone, max_capacitance_violation_count and report_check_types -violators
+# gave nothing while report_check_types -verbose showed u_rewrite/_08161_/Y
+# at 23.17 fF against 23.04 at FF (slack -0.13 fF), the pin that sign-off
+# failed. The worst slack against the limit decides, and the count, where
+# it reads 0, is taken as 1.
+proc limit_misses {kind} {
+    set worst [sta::max_${kind}_check_slack_limit]
+    if {$worst >= 0} {
+        return 0
+    }
+    puts [format "eco: worst %s slack %.4f of its limit" $kind $worst]
+    report_check_types -max_$kind -verbose
+    return [expr {max(1, [sta::max_${kind}_violation_count])}]
+}
+
 # Extract a database in a separate session, since extraction drops the
 # router's patches, and read its SPEF at both corners. Unrouted nets and
 # drivers left without parasitics stop the stage. The result is a dict of
@@ -102,8 +119,8 @@ proc extracted_timing {database spef} {
     set misses [dict create \
         setup [expr {$setup < 0 ? [sta::endpoint_violation_count max] : 0}] \
         hold [expr {min($hold, $slow_hold) < 0 ? [sta::endpoint_violation_count min] : 0}] \
-        slew [sta::max_slew_violation_count] \
-        load [sta::max_capacitance_violation_count]]
+        slew [limit_misses slew] \
+        load [limit_misses capacitance]]
     lassign [clock_span] first last
     dict set misses skew [expr {$last - $first > $::skew_trigger ? 1 : 0}]
     puts [format "eco: setup at ss worst %.1f ps, total %.1f ps; hold at ff worst %.1f ps, total %.1f ps; hold at ss worst %.1f ps" \
@@ -168,7 +185,9 @@ if {[dict get $misses skew]} {
 # repair on the extracted parasitics, with small margins, since the routes
 # that follow change only the repaired nets and their neighbours
 set_placement_padding -global -right 1
-repair_design -slew_margin 10 -cap_margin 5
+# The load margin of 10% covers the loads' pin capacitance at FF, about 20%
+# above SS on the pin of close-1, in case repair judges the load at SS.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
 
 # legalize the changed cells

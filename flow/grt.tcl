@@ -92,10 +92,18 @@ puts [format "clock trim: clk late arrival at SS after the trim %.1f to %.1f ps"
 # 320 of the Liberty on nets that the global routes held under the limit,
 # and load 25.9 fF against 23.0. Repair therefore aims at 20 ps of setup,
 # 8 ps of hold, 15 ps more on the input ports' minimum budgets, and slew
-# and load 30% and 15% under the limits. Hold misses between registers that
-# routing still opens are left to the ECO stage.
+# 30% under the limit. Hold misses between registers that routing still
+# opens are left to the ECO stage.
+#
+# Load aims 30% under the limit. With 15%, close-1 failed sign-off on one
+# pin at FF, u_rewrite/_08161_/Y at 23.17 fF against 23.04: its net's wire
+# read 14.58 fF on the global routes and 19.54 fF extracted, 34% more.
+# Timing repair then adds hold buffers and sizes cells up with no load
+# check after it: close-1's global-route database, routed globally again
+# in a session of its own, held u_rewrite/_07627_/Y at 23.88 fF at FF. So
+# repair_design runs again after repair_timing.
 set slew_margin 30
-set cap_margin 15
+set cap_margin 30
 set setup_margin 20
 set hold_margin 8
 set port_hold_margin 15
@@ -117,6 +125,7 @@ proc port_minimum_budgets {offset} {
 port_minimum_budgets $port_hold_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 port_minimum_budgets 0
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair.rpt
@@ -131,6 +140,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -verbose
+puts [format "grt: worst slew slack %.4f and load slack %.4f of their limits" \
+    [sta::max_slew_check_slack_limit] [sta::max_capacitance_check_slack_limit]]
 report_wire_length -global_route -summary
 
 # antennas
