@@ -180,6 +180,11 @@ ir:
 	mkdir -p $(BUILD)/ir
 	IR_DB=$(FINAL_DB) IR_POWER_TSV=$(POWER_TSV) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD)/ir/ir.log
 
+# hot spots of that map on each rail, with what lies in them
+.PHONY: ir-hotspots
+ir-hotspots:
+	python3 flow/ir_hotspots.py views/tlr.lef $(BUILD)/ir/VDD.voltage.csv $(BUILD)/ir/VSS.voltage.csv $(POWER_TSV) 1.25 | tee $(BUILD)/ir/hotspots.txt
+
 # the same on the placed database, from an activity estimate
 ir-estimate:
 	mkdir -p $(BUILD)/ir_estimate

@@ -13,12 +13,12 @@ notes give what the top level must provide.
 ========================== ===============================================
 Item                       Value
 ========================== ===============================================
-outline                    a 5:1 strip, estimated 380 x 76 to 410 x 82 um
-outline, first placement   core 406.84 x 82.08 um, die 411.16 x 86.40 um;
-                           set at RTL freeze, not yet declared
-power, power virus, TT     80 mW per copy (estimate), 22 mW of it in macros
-power, measured            75.6 mW per copy at TT on the power virus,
-                           22.1 mW of it in macros (run ``route-5``)
+outline                    die 462.888 x 95.040 um (43,993 um²), core
+                           458.568 x 90.720 um, frozen at RTL freeze
+power, power virus, TT     73.77 mW per copy, 22.10 mW of it in the macros
+                           (run ``close-1``, sign-off's power check; the
+                           macros' share is the specification's 2.5 and
+                           1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
 supply layers              M8 and M9, supply pins on M9 only
 ========================== ===============================================
@@ -36,7 +36,9 @@ the squares' exact positions. The block needs no top-level grid over it, and
 the top routes no signal across it.
 
 An orientation is allowed only if it maps each VDD square onto a VDD bump.
-That depends on the number of bump columns, which RTL freeze fixes.
+That depends on the number of bump columns. The frozen outline has ten
+columns, 48 um apart, in two rows at y = 23.52 and 71.52 um: ten VDD and ten
+VSS squares, so R0 and R180 keep the nets.
 
 =============== ===============================
 Bump columns    Orientations that keep the nets
@@ -68,7 +70,55 @@ west              ``ahb_*``, ``scan_en``, ``test_mode``,
 With this order, bit 256k + b of the ingress and egress buses lies in one
 column of the block. The link layer and the switch core should bring their
 buses to the block in the same order, so that the top-level wiring runs
-straight into the pins. Pin layers and coordinates are in the LEF.
+straight into the pins.
+
+The positions below are the pins' centres in the committed LEF abstract
+(views/tlr.lef), taken along their edge from the die's south-west corner;
+``python3 flow/lef_pin_table.py views/tlr.lef`` writes this table. Each
+signal pin is a 24 nm wide, 200 nm deep shape on the edge. Bit ``b`` of a
+bus lies at the position of its order above; the exact shape of every pin is
+in the LEF.
+
+Outline 462.888 x 95.040 um.
+
+====== ================== ========= ===== =========================================
+Edge   Pins               Count     Layer Centres (um)
+====== ================== ========= ===== =========================================
+south  ``rx_flit_seq``    10        M5    x = 118.332 to 121.260
+south  ``rx_ready``       1         M5    x = 121.548
+south  ``rx_sector_kind`` 8         M5    x = 121.884 to 124.188
+south  ``rx_sof``         1         M5    x = 124.476
+south  ``rx_valid``       1         M5    x = 124.812
+south  ``rx_data``        1024      M5    x = 125.148 to 460.380
+south  ``clk``            1         M5    x = 231.468
+south  ``rst_n``          1         M5    x = 232.092
+north  ``tx_credit``      1         M5    x = 118.332
+north  ``tx_flit_seq``    10        M5    x = 118.668 to 121.548
+north  ``tx_sector_kind`` 8         M5    x = 121.884 to 124.188
+north  ``tx_sof``         1         M5    x = 124.476
+north  ``tx_valid``       1         M5    x = 124.812
+north  ``tx_data``        1024      M5    x = 125.148 to 457.788
+west   ``ahb_write``      1         M4    y = 3.180
+west   ``ahb_wdata``      32        M4    y = 3.804 to 24.492
+west   ``ahb_trans``      2         M4    y = 25.164 to 25.836
+west   ``ahb_size``       3         M4    y = 26.508 to 27.852
+west   ``ahb_sel``        1         M4    y = 28.524
+west   ``ahb_resp``       1         M4    y = 29.196
+west   ``ahb_readyout``   1         M4    y = 29.820
+west   ``ahb_ready``      1         M4    y = 30.492
+west   ``ahb_rdata``      32        M4    y = 31.164 to 52.524
+west   ``hclk``           1         M4    y = 35.868
+west   ``ahb_prot``       4         M4    y = 53.196 to 55.212
+west   ``ahb_burst``      3         M4    y = 55.836 to 57.180
+west   ``ahb_addr``       16        M4    y = 57.852 to 67.884
+west   ``hresetn``        1         M4    y = 68.556
+west   ``test_mode``      1         M4    y = 69.180
+west   ``scan_out``       16        M4    y = 69.852 to 79.884
+west   ``scan_in``        16        M4    y = 80.556 to 90.540
+west   ``scan_en``        1         M4    y = 91.212
+M9 top ``VDD``            40 straps M9    y = 23.52 and 71.52, x = 8.444 to 454.444
+M9 top ``VSS``            40 straps M9    y = 23.52 and 71.52, x = 8.444 to 454.444
+====== ================== ========= ===== =========================================
 
 Clocks
 ------
@@ -98,24 +148,59 @@ Reset        Clock    Assert and release   Input budget   Minimum low time
 The switch's reset controller must drive each reset from a register on its
 clock, for assertion as well as release. The block has no reset
 synchronizer, so an asynchronously asserted reset is not allowed. Each
-domain can be reset alone, and the interface specification (section Resets)
-states what the block does then.
+domain can be reset alone; the interface specification (section Resets)
+gives the full rules, in short:
+
+- ``rst_n`` alone: ``rx_ready`` and ``tx_valid`` are 0, ``tx_credit`` is
+  ignored and the credit count, ``CONTROL.enable`` and every counter are 0.
+  Flits inside the block are lost and the tables keep their contents. The
+  fabric side keeps answering, with ERROR for core registers and tables
+  once ``STATUS.core_up`` has fallen. After release, a credit pulse in the
+  first cycle counts, and traffic starts when software writes
+  ``CONTROL.enable``.
+- ``hresetn`` alone: ``ahb_readyout`` is 1 and ``ahb_resp`` OKAY, transfers
+  are ignored, and traffic, lookups and counters carry on. After release a
+  transfer in the first cycle is taken; the first access to a core register
+  or table waits at most 24 ``hclk`` cycles.
 
 Port timing
 -----------
 
 Each input goes straight to a register, and each output comes straight
 from one. The budgets below are the part of each clock period that is spent
-outside the block.
+outside the block. Every budget counts from the clock's mean arrival at the
+block's registers (``-reference_pin`` on the register whose clock pin lies
+nearest that mean, chosen by the sign-off command's ``at_mean_arrival``), so
+the top level that balances its facing registers to the block's clock
+latency (section Hand-off views) meets them as written. The minimum budgets
+are 0 ps: an input may change at the mean clock arrival and must stay
+stable until the hold time of the capturing register, which the block's
+hold buffers on the input paths provide (runs/hold.rst).
 
-======================= ======== =========== ============ =================== ======
-Ports                   Clock    Input delay Output delay Driver assumed      Load
-======================= ======== =========== ============ =================== ======
-``rx_*``, ``tx_*``      ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   5 fF
-``rst_n``               ``clk``  366 ps
-``ahb_*``               ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
-``hresetn``             ``hclk`` 1.1 ns
-======================= ======== =========== ============ =================== ======
+========================= ====== ======== =========== ============ =================== ======
+Ports                     Mode   Clock    Input delay Output delay Driver assumed      Load
+========================= ====== ======== =========== ============ =================== ======
+``rx_*``, ``tx_*``        func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   5 fF
+``rst_n``                 func   ``clk``  366 ps                   BUFx2_ASAP7_75t_L
+``ahb_*``                 func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
+``hresetn``               func   ``hclk`` 1.1 ns                   BUFx2_ASAP7_75t_L
+``scan_in``, ``scan_out`` func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   10 fF
+[0] to [14]
+``scan_in``, ``scan_out`` func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
+[15]
+all of the above          shift  as func  as func     as func      BUFx2_ASAP7_75t_L   as func
+``scan_in``, ``scan_out`` shift  ``clk``  3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
+[0] to [14]
+``scan_in``, ``scan_out`` shift  ``hclk`` 3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
+[15]
+``scan_en``, ``test_mode`` both  --       held at 0 in func and at 1 in shift by case analysis
+========================= ====== ======== =========== ============ =================== ======
+
+In shift mode both clocks run at 10 ns, so the functional ports keep their
+func budgets with a wide margin. Paths between ``clk`` and ``hclk`` are
+bounded at 914 ps in both modes and carry no hold check; every crossing is
+inside the block. The constraints are constraints/tlr_func.sdc and
+constraints/tlr_shift.sdc, which ``make handoff`` copies as the SDC views.
 
 Credits
 -------

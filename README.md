@@ -126,6 +126,8 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 | `make cell-drc` | the kit's DRC deck on the scan flop's own layout, alone and in abutted rows |
 | `make crc-equivalence` | the proof that the CRC by column groups equals the single-tree CRC, and the same proof failing on a copy with a fault put in |
 | `make ir_fix`, `make ir_clock`, `make ir-fix-routed` | the IR fix stages on the placed and tree databases, and both laid over a copy of the final database for the record |
+| `make ir-hotspots` | the hot spots of the IR map on each rail: place, distance to the nearest bump, power density and the cells that draw most (`flow/ir_hotspots.py`) |
+| `python3 flow/lef_pin_table.py views/tlr.lef` | the pin positions by edge in doc/integration.rst, from the LEF abstract |
 | `make workload-activity` | the power-virus run's annotated-pin share, toggle rates by unit and lookup read rates, from sign-off's power check |
 | `make own-faults`, `make handoff-faults` | each of our own checks run on its bad input, where it must fail |
 
