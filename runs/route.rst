@@ -723,3 +723,36 @@ Its repair and rerouting path therefore did not run in ``close-1``. On
 added, 18 resized) and its detailed routing started from the saved guides;
 that routing was stopped in its first pass to free the memory for this run,
 so no routed result of the ECO's repair path exists yet.
+
+Router memory
+-------------
+
+Two probes ran the first routing pass of ``close-1``'s global-route
+database alone (``flow/route_memory_probe.tcl``, three threads), each in a
+memory control group of its own with a cap of 16 GB, one after the other,
+while ``close-2`` routed its own database on twelve threads: one with the C
+library's allocator as installed, one with a single allocator arena and no
+trim threshold
+(``GLIBC_TUNABLES=glibc.malloc.arena_max=1:glibc.malloc.trim_threshold=0``).
+The cap kept each probe under 16 GB, but not the sum under the machine's
+47 GB: 14 minutes into its first pass, at 35.8 GB, ``close-2``'s router was
+stopped by the machine's out-of-memory killer while the first probe
+neared its cap (the probe itself was stopped by its cap 73 s later, at
+16.7 GB). ``close-2``'s routing was then started again from its global
+route (runs/signoff.rst), and no probe ran beside it. The router's own
+progress lines, against ``close-2``'s killed routing::
+
+    run                      before the pass   at 10% of the pass      at 20%
+    probe, allocator as is   2.0 GB            10.1 GB after 3.1 min   (stopped by the cap at 16 GB, 400 s)
+    probe, one arena         2.1 GB            10.1 GB after 4.5 min   (stopped at 559 s, 12.8 GB at most)
+    close-2, 12 threads      2.6 GB            11.9 GB after 0.9 min   23.9 GB after 2.3 min
+    close-1, 12 threads      2.6 GB            11.9 GB after 0.9 min   23.7 GB after 2.0 min
+
+The memory grows with the share of the block routed, not with the threads
+(three or twelve) and not with the allocator's arenas or trimming: one
+arena and trimming at every free gave the same 10.1 GB at 10%. So the
+router holds about 1 GB for each 1% of the first pass's workers done, and
+that growth slows later in the pass (close-1: 28.6 GB at 5.4 minutes,
+36.1 GB at 14.7, peak 41.5 GB). What the router keeps per worker is inside
+the router, whose source is not installed here, so the cause below that
+level is not found. Detailed routing must run alone on this machine.
