@@ -161,6 +161,142 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
 }
 file delete -force $output
 
+# Threshold-voltage swaps on the routed block
+# Where only setup or hold misses, cells on the missing paths change to
+# another threshold voltage of the same cell. The three flavours of a kit
+# cell share one footprint and pin shapes, so every wire stays as routed
+# and the block needs no new routing. Setup paths at SS under the setup
+# target get every data-path cell one step faster (RVT to LVT, LVT to
+# SLVT); hold paths at FF or SS under the hold target get their data-path
+# cells one step slower, or, where all are RVT already, their launching
+# register. A swap that opens a setup miss elsewhere is taken back. close-2's
+# routed block missed setup at SS by 9.2 ps on one path of RVT cells and
+# hold at FF by at most 1.9 ps on five scan-shift paths whose hold buffers
+# are RVT, so these swaps can mend both without routing.
+set flavours {R L SL}
+set setup_target 5.0
+set hold_target 1.0
+
+proc flavour_step {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    set name $stem[lindex $::flavours $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
+}
+
+# The instances on a path's data part, from its end back to the output of
+# the register or port that launched it, and that register.
+proc path_cells {path_end} {
+    set cells {}
+    set launch ""
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [get_full_name $inst] eq ""} break
+        set ref [get_property $inst ref_name]
+        if {[regexp {^(SDF|DFF|ICG|fakeram)} $ref]} {
+            set launch [get_full_name $inst]
+            break
+        }
+        lappend cells [get_full_name $inst]
+    }
+    return [list $cells $launch]
+}
+
+proc swap_to {name master} {
+    set old [get_property [get_cells $name] ref_name]
+    replace_cell [get_cells $name] $master
+    lappend ::swaps [list $name $old $master]
+}
+
+proc worst_setup {} { return [sta::worst_slack -max -corner ss] }
+proc worst_hold {} { return [expr {min([sta::worst_slack -min -corner ff], [sta::worst_slack -min -corner ss])}] }
+
+set swaps {}
+if {[dict get $misses slew] == 0 && [dict get $misses load] == 0 && [dict get $misses skew] == 0} {
+    for {set round 0} {$round < 8 && [worst_setup] < $setup_target} {incr round} {
+        set changed 0
+        # Path objects do not outlive a change of the netlist, so the names
+        # are taken before any swap.
+        set paths [lmap path_end [find_timing_paths -path_delay max -corner ss -slack_max $setup_target \
+                -group_path_count 100 -endpoint_path_count 1] { path_cells $path_end }]
+        foreach path $paths {
+            lassign $path cells launch
+            foreach name $cells {
+                set faster [flavour_step [get_property [get_cells $name] ref_name] 1]
+                if {$faster ne ""} {
+                    swap_to $name $faster
+                    incr changed
+                }
+            }
+        }
+        puts [format "eco: setup swap round %d, %d cells faster, setup at ss %.1f ps, hold %.1f ps" \
+            $round $changed [worst_setup] [worst_hold]]
+        if {$changed == 0} break
+    }
+    for {set round 0} {$round < 8 && [worst_hold] < $hold_target} {incr round} {
+        set changed 0
+        set paths {}
+        foreach corner {ff ss} {
+            lappend paths {*}[lmap path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+                    -group_path_count 100 -endpoint_path_count 1] { path_cells $path_end }]
+        }
+        foreach path $paths {
+            lassign $path cells launch
+            set candidates {}
+            foreach name $cells {
+                set slower [flavour_step [get_property [get_cells $name] ref_name] -1]
+                if {$slower ne ""} {
+                    lappend candidates $name $slower
+                }
+            }
+            if {![llength $candidates] && $launch ne ""} {
+                set slower [flavour_step [get_property [get_cells $launch] ref_name] -1]
+                if {$slower ne ""} {
+                    lappend candidates $launch $slower
+                }
+            }
+            foreach {name slower} $candidates {
+                set setup_before [worst_setup]
+                set old [get_property [get_cells $name] ref_name]
+                swap_to $name $slower
+                if {[worst_setup] < min($setup_target, $setup_before)} {
+                    replace_cell [get_cells $name] $old
+                    set ::swaps [lrange $::swaps 0 end-1]
+                } else {
+                    incr changed
+                }
+            }
+        }
+        puts [format "eco: hold swap round %d, %d cells slower, setup at ss %.1f ps, hold %.1f ps" \
+            $round $changed [worst_setup] [worst_hold]]
+        if {$changed == 0} break
+    }
+    foreach swap $swaps {
+        puts "eco: swapped [join $swap { }]"
+    }
+    if {[worst_setup] >= 0 && [worst_hold] >= 0 && [llength $swaps]} {
+        # Wires unchanged: the database goes on without routing.
+        file delete -force $repaired
+        write_db $output
+        puts [format "eco: %d threshold-voltage swaps, setup at ss %.1f ps, hold %.1f ps; written as %s without routing" \
+            [llength $swaps] [worst_setup] [worst_hold] $output]
+        exit 0
+    }
+    puts "eco: threshold-voltage swaps leave a miss; repair and routing follow"
+    foreach swap [lreverse $swaps] {
+        replace_cell [get_cells [lindex $swap 0]] [lindex $swap 1]
+    }
+}
+
 # cells before repair
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
