@@ -43,6 +43,8 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``cts-region-x12``            CTS        +2.2 ps     0         +0.5    n/r      n/r    89,882     19,217 (46% of the core)
 ``route-6``                   detailed   -10.4 ps    -0.03 ns  -13.7   0        0      90,727     46.4% of the core
 ``close-1``                   detailed   +2.1 ps     0         +0.4    0        0      92,626     46.8% of the core
+``route-memory``              detailed   --          --        --      --       --     --         --
+``close-2``                   detailed   @@SETUP@@    0         @@HOLD@@    0        0      @@CELLS@@     @@UTIL@@ of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -50,11 +52,13 @@ placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen``
 the global routes' before repair, ``route-2`` and ``route-3`` after repair,
 ``route-4`` the flow's own extraction of the routed block and ``route-5``
 sign-off's (DRC: the router's violations; ``route-5`` had one routing pass),
-``route-6`` and ``close-1`` sign-off's, with no pass cap (``close-1``: hold
-at FF in both modes).
+``route-6``, ``close-1`` and ``close-2`` sign-off's, with no pass cap
+(``close-1`` and ``close-2``: hold at FF in both modes; ``close-2`` after
+the ECO stage's threshold-voltage swaps).
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
-crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6`` and ``close-1``),
+crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1`` and
+``close-2``; ``route-memory`` in route.rst),
 hold.rst and scan_flop_drc.rst.

@@ -724,8 +724,91 @@ added, 18 resized) and its detailed routing started from the saved guides;
 that routing was stopped in its first pass to free the memory for this run,
 so no routed result of the ECO's repair path exists yet.
 
-Router memory
--------------
+Closure run (``close-2``)
+-------------------------
+
+``close-2`` is ``make signoff`` in a fresh clone of the landed main at
+commit 1089791, in an empty build folder, with the router uncapped. Its
+first routing was stopped by the out-of-memory killer (section Router
+memory) and ran again from the same global route in the same folder. Its
+ECO stage found a setup and a hold miss and began to route the whole block
+again; that was stopped, the threshold-voltage swaps of commit 325124a were
+added to the ECO stage, and ``make signoff`` went on in the same folder at
+that commit, keeping every stage up to detailed routing by its input
+hashes (runs/signoff.rst).
+
+Against ``close-1`` the global-route stage aims 30% under the load limit
+instead of 15%, and repairs slew and load once more after timing repair
+(commit ece2aae), since ``close-1`` failed sign-off on one pin at FF,
+``u_rewrite/_08161_/Y``, whose wire grew 34% from the global routes to the
+extraction (14.58 to 19.54 fF). The ECO stage counts slew and load misses by
+the worst slack against the limit: the timer's violation counts read 0 on
+that pin, while ``report_check_types -verbose`` showed it at -0.13 fF.
+
+================================= ================= =================
+Figure                            close-1           close-2
+================================= ================= =================
+before repair, setup / hold       -38.9 / -10.7 ps  -38.9 / -10.7 ps
+(after the trim)
+slew and load repair              631 buffers in    888 buffers in
+                                  310 nets, 200     462 nets, 200
+                                  resized (59 load  resized (222 load
+                                  misses at 15%)    misses at 30%)
+setup endpoints, cells resized    145, 133          70, 102
+hold endpoints, buffers           1,552, 1,578      1,542, 2,046
+second slew and load repair       --                47 buffers in 26 nets
+                                                    (14 slew, 13 load)
+after repair, setup / hold        +20.1 / +6.6 ps   +19.6 / +8.0 ps
+worst slew and load               --                30.1% and 30.0% under
+                                                    the limits
+cells after repair                92,626            93,399
+global wire after repair          920 mm            923 mm
+stage time                        1,486 s (8 thr.)  2,309 s (8 thr., with
+                                                    a second global-route
+                                                    session beside it)
+================================= ================= =================
+
+Detailed routing, twelve threads, seven passes, 6,077 s, peak 41.4 GB,
+937.4 mm of wire::
+
+    route: pass 0 {7  0 3  8   0  8 0.95 1 true} 31371 violations, 26.6 min
+    route: pass 1 {7 -2 3  8   8  8 0.95 1 true} 4443 violations, 35.5 min
+    route: pass 2 {7 -5 3  8   8  8 0.95 1 true} 2853 violations, 21.8 min
+    route: pass 3 {7 0 8 8 32 8 0.95 0 false} 58 violations, 10.1 min
+    route: pass 4 {7 -1 8 8 32 8 0.95 0 false} 8 violations, 2.1 min
+    route: pass 5 {7 -2 8 8 32 8 0.95 0 false} 8 violations, 1.8 min
+    route: pass 6 {7 -3 8 8 32 8 0.95 0 false} 0 violations, 2.2 min
+
+The ECO stage's extraction of the routed block read::
+
+    eco: setup at ss worst -9.2 ps, total -9.2 ps; hold at ff worst -1.9 ps, total -4.1 ps; hold at ss worst 9.0 ps
+    eco: clk late arrival at SS 446.5 to 506.9 ps, spread 60.4 ps against 80.0
+    eco: misses setup 1, hold 5, slew 0, load 0, skew 0
+
+Load and slew were clean. The setup miss was one path at SS, from
+``u_rewrite/rw_keep[2]`` through the crossbar to
+``u_egress/tx_sector_kind[2]``, mostly of RVT cells; the hold misses at FF
+were five scan-shift paths into SI pins (``u_parser/head_pair[55]`` worst),
+each a register's QN through at most two RVT hold buffers. At commit
+1089791 the stage repaired them (1 buffer for slew, 5 cells resized, 31 hold
+buffers) and began routing the whole block again from its guides, as it
+did on ``route-6``'s test block; a full routing pass costs over 20 minutes
+and moves every net, so the setup and hold it mends can open again
+elsewhere. That routing was stopped in its first pass. At commit 325124a
+the stage first tries threshold-voltage swaps, which keep every wire:
+
+    eco: setup swap round 0, 21 cells faster, setup at ss 8.7 ps, hold -1.9 ps
+    eco: hold swap round 0, 8 cells slower, setup at ss 8.7 ps, hold 1.3 ps
+    eco: 29 threshold-voltage swaps, setup at ss 8.7 ps, hold 1.3 ps; written as build/tlr/eco.odb without routing
+
+The 21 faster cells are the setup path's RVT cells to LVT and three LVT
+buffers to SLVT; the eight slower are the launching registers of the hold
+paths, SDFHx1 from LVT to RVT, whose hold buffers were RVT already. These
+figures are from a run of the stage on ``close-2``'s routed database
+outside the flow; the flow's own run is in runs/signoff.rst.
+
+Router memory (``route-memory``)
+--------------------------------
 
 Two probes ran the first routing pass of ``close-1``'s global-route
 database alone (``flow/route_memory_probe.tcl``, three threads), each in a
