@@ -15,8 +15,8 @@ Item                       Value
 ========================== ===============================================
 outline                    die 462.888 x 95.040 um (43,993 um²), core
                            458.568 x 90.720 um, frozen at RTL freeze
-power, power virus, TT     73.77 mW per copy, 22.10 mW of it in the macros
-                           (run ``close-1``, sign-off's power check; the
+power, power virus, TT     73.99 mW per copy, 22.10 mW of it in the macros
+                           (run ``close-2``, sign-off's power check; the
                            macros' share is the specification's 2.5 and
                            1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
@@ -276,19 +276,24 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-1`` (runs/signoff.rst), the models give:
+From run ``close-2`` (runs/signoff.rst; views/ holds its models), the
+models give:
 
 ====== =========== =========== ============ ============
 Corner clk latency clk to out  hclk latency hclk to out
 ====== =========== =========== ============ ============
-SS     476.6 ps    710.0 ps    67.4 ps      217.7 ps
-TT     352.3 ps    518.1 ps    48.7 ps      151.1 ps
-FF     289.9 ps    407.6 ps    38.8 ps      114.5 ps
+SS     475.2 ps    703.8 ps    67.4 ps      217.1 ps
+TT     349.7 ps    513.4 ps    48.7 ps      150.6 ps
+FF     288.3 ps    403.1 ps    38.8 ps      114.1 ps
 ====== =========== =========== ============ ============
 
-Paths through the SRAM macros rest on their typical-only timing model, so
-their arcs are estimates. ``close-1`` still has one driver pin over its
-capacitance limit at FF (README, What is open).
+The latency is each model's largest clock-tree path
+(``max_clock_tree_path``), that is the latest clock arrival at the
+registers behind the ports; the port budgets count from the mean arrival
+(section Port timing). ``make handoff`` read these figures back from each
+model (build/tlr/handoff.log). Paths through the
+SRAM macros rest on their typical-only timing model, so their arcs are
+estimates.
 
 The power-virus IR map goes with these views. ``make ir`` draws it from the
 final database and the instance power of sign-off's power check, at 1.25
@@ -309,9 +314,15 @@ analysis starts at the M9 strap segments under the bumps, so the drop in the
 package and the bumps lies outside it.
 
 ====== ====================================== ==============================
-Rail   Worst drop at 1.25x, routed block      With the hot-spot fix
-       (run ``route-5``)                      (estimate, ``ir-fix-route-5``)
+Rail   Worst drop at 1.25x, released block    Sign-off's ir at 1x
+       (run ``close-2``)
 ====== ====================================== ==============================
-VDD    2.11% at (234.5, 92.6) um              1.75% at (22.6, 89.9) um
-VSS    2.56% at (255.7, 92.3) um              1.76% at (278.0, 44.3) um
+VDD    2.54% at (46.7, 42.9) um               2.03% against 2.4%
+VSS    2.19% at (46.7, 43.2) um               1.75% against 2.4%
 ====== ====================================== ==============================
+
+Both lie at the east corner of a partition-table macro in the macro zone,
+26 to 33 um from the nearest bump of their net, where the power density is
+under half the die's average: the drop there is the grid's
+(runs/ir_fix.rst). The figures rest on the typical-only SRAM models and the
+specification's macro power, so they are estimates.

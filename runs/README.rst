@@ -44,7 +44,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``route-6``                   detailed   -10.4 ps    -0.03 ns  -13.7   0        0      90,727     46.4% of the core
 ``close-1``                   detailed   +2.1 ps     0         +0.4    0        0      92,626     46.8% of the core
 ``route-memory``              detailed   --          --        --      --       --     --         --
-``close-2``                   detailed   @@SETUP@@    0         @@HOLD@@    0        0      @@CELLS@@     @@UTIL@@ of the core
+``close-2``                   detailed   +8.7 ps     0         +1.3    0        0      93,399     47.0% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use

@@ -226,6 +226,64 @@ laid over a copy of the routed block, whose wires were not routed again,
 so the after figures are estimates of a fix that the main chain does not
 yet make. Timing before and after was not compared.
 
+On the released block (``close-2``)
+-----------------------------------
+
+The power virus of ``close-2``'s sign-off run is the same bench run as
+above. ``make workload-activity`` on that run's power check::
+
+    annotated pins: 352162 of 352162, 100.00%
+    clk: 1.09409 GHz
+    u_xbar      8850 outputs, 0.211 toggles per cycle, 322 never toggle
+    rx_data     1024 outputs, 0.356 toggles per cycle, 0 never toggle
+    u_crc       8888 outputs, 0.363 toggles per cycle, 0 never toggle
+    tx_data     1024 outputs, 0.358 toggles per cycle, 0 never toggle
+    u_egress    2268 outputs, 0.349 toggles per cycle, 24 never toggle
+    u_window    7239 outputs, 0.289 toggles per cycle, 10 never toggle
+    u_lookup_b reads a route bank in 1.000 of the cycles and its partition table in 1.000
+    u_lookup_a reads a route bank in 1.000 of the cycles and its partition table in 1.000
+
+Every pin is annotated, the data ports and the CRC and egress outputs
+toggle about 0.36 times a cycle (random beats in five cycles of seven give
+5/14 = 0.357), and both lookup pipes read a route bank and their partition
+table in every cycle of the window, so the IR input is the peak load that
+the specification defines.
+
+``make ir`` on ``close-2``'s final database with that run's power (73.99 mW
+at TT), at 1.25 times the power, against 21.0 mV::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      17.75      2.54      2.03       4.14  (  46.7,  42.9)  clkbuf_5_10_0_clk_regs
+    VSS      15.34      2.19      1.75       4.37  (  46.7,  43.2)  clkbuf_5_10_0_clk_regs
+
+Sign-off's ir check read 2.03% and 1.75% at 1x against 2.4% (pass). The hot
+spots, by ``flow/ir_hotspots.py`` (``make ir-hotspots``), tiles of 8 um
+within 90% of each rail's worst::
+
+    VDD: worst 17.75 mV (2.54%), 1 spots of 8 um tiles within 90% of it
+   17.75 mV at (  46.7,  42.9) clkbuf_5_10_0_clk_regs: 2 tiles, 82 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 33.2 um from the nearest VDD bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.03 mW, BUFx8_ASAP7_75t_L 0.01 mW
+VSS: worst 15.34 mV (2.19%), 1 spots of 8 um tiles within 90% of it
+   15.34 mV at (  46.7,  43.2) clkbuf_5_10_0_clk_regs: 2 tiles, 76 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 25.9 um from the nearest VSS bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.02 mW, BUFx8_ASAP7_75t_L 0.01 mW
+
+Each rail has one hot spot, the same on both: two tiles at the east corner
+of the partition-table macro of lookup pipe A, inside the macro zone, with
+the register-tree buffer ``clkbuf_5_10_0_clk_regs`` at its centre. Its cause
+is the grid, not the load there: the spot draws 0.4 times the die's average
+power density (0.5 times within half a bump pitch), and it lies 33 um from
+the nearest VDD bump and 26 um from the nearest VSS bump, where the rows end
+against the macro and their rails are fed from one side. The map
+(doc/images/ir_release.png, drawn by ``flow/ir_map.py`` in ``make ir``)
+shows the rest of the die at under about half the limit, with the weaker
+bands along the north and south edges between the bump rows and the core
+edges.
+
+.. image:: ../doc/images/ir_release.png
+
+The fix stages were not run on ``close-2``: the main chain does not read
+their databases, so there is no before-and-after record with timing on a
+routed, fixed block (README, What is open). These figures rest on the
+typical-only SRAM models and are estimates.
+
 What the fix costs
 ------------------
 

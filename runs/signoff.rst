@@ -1,3 +1,123 @@
+Sign-off run of close-2
+=======================
+
+``close-2`` is ``make signoff`` in a fresh clone of the landed main with an
+empty build folder and the router uncapped (runs/route.rst, section
+Closure run ``close-2``). It ran in three parts in the same folder:
+
+1. At commit 1089791, from 03:47 to 05:05 UTC: every stage up to global
+   routing, then 14 minutes of detailed routing, which the machine's
+   out-of-memory killer stopped while a memory probe ran beside it
+   (runs/route.rst, section Router memory).
+2. At commit 1089791, from 05:43: ``make signoff`` again, which kept every
+   stage up to global routing by its input hashes, routed the block in
+   detail, and began the ECO stage. That stage found setup and hold misses,
+   repaired them and began to route the whole block again; it was stopped
+   at 07:30.
+3. At commit 325124a, from 07:48: ``make signoff`` again, with the ECO
+   stage's threshold-voltage swaps. It kept every stage up to detailed
+   routing and ran the ECO stage, the finish, the hand-off views, the
+   sign-off command and our scripts.
+
+The flow files that the kept stages read are the same at both commits;
+325124a changed only ``flow/eco.tcl`` and files that no stage reads.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        153 s
+floorplan        10 s
+scan swap        22 s
+power grid       105 s
+placement        541 s    with a global-route session of the previous
+                          checkout beside it
+scan stitch      67 s
+clock tree       520 s
+global route     2,309 s  two sessions, the pad trim and the repair
+detailed route   6,077 s  twelve threads, seven passes, 0 violations
+ECO              190 s    29 threshold-voltage swaps, no routing
+finish           181 s
+hand-off views   459 s
+sign-off         2,800 s  the command; our scripts beside and after it
+total            13,434 s 3.7 hours of stage time
+================ ======== ==============================================
+
+Not counted above: the first, killed routing (947 s) and the first ECO run
+with its start of a new routing (329 s), and the two pauses between the
+parts (38 and 18 minutes). From the first start to the sign-off's end the
+run took about 5.2 hours on the clock (03:47 to 08:58 UTC).
+
+The sign-off command in ``make signoff`` (``-j 8 --record``) ended::
+
+    SIGNOFF FAIL tlr (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Rebuilt failed on all four views, as it must: views/ still held
+``close-1``'s LEF and Liberty, and ``close-2``'s block differs (more repair
+buffers, other obstructions and arcs). Every other check passed,
+electrical included: the load pin of ``close-1`` is gone, and no pin is over
+its slew or load limit at any corner. The run wrote runs/signoff.csv.
+
+With ``close-2``'s views committed (commit 6bd3aa1), ``signoff run
+signoff/tlr.toml -j 7 --release --out build/signoff_release`` ran on the same
+build folder from a clone of that commit, beside the first, and ended::
+
+    SIGNOFF PASS tlr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with rebuilt 4 of 4 and the record check 27 of 27 against close-1's
+figures. This is the release run.
+
+Timing by mode and corner, from the release run's reports (worst slack; no
+endpoint fails, so every TNS is 0):
+
+====== ====== ========== ========
+Mode   Corner Setup      Hold
+====== ====== ========== ========
+func   SS     +8.7 ps    +13.4 ps
+func   TT     +140.8 ps  +4.4 ps
+func   FF     +190.1 ps  +1.3 ps
+shift  SS     +701.2 ps  +13.4 ps
+shift  TT     +769.7 ps  +4.4 ps
+shift  FF     +808.3 ps  +1.3 ps
+====== ====== ========== ========
+
+The worst setup path at SS runs from ``u_rewrite/rw_keep[0]`` to
+``u_egress/tx_data[251]``; the worst hold, in both modes, is the scan-shift
+path from ``u_xbar/control[29]`` to the SI pin of ``u_xbar/control[32]``.
+Port-register skew of ``clk`` at SS is 23.7 ps against 45.7, and 0 of 94,841
+signal nets are open or shorted. IR (sign-off, 1x): VDD 2.03%, VSS 1.75%
+against 2.4%, both at ``clkbuf_5_10_0_clk_regs``.
+
+Our own scripts (``tests/signoff.sh``), on the final database:
+
+================== ====== =====================================================
+Script             Result Figures
+================== ====== =====================================================
+xcheck             pass   456 core and 167 fabric edges checked
+clock_skew         pass   56.7 ps at SS (insertion 418.1 to 474.8 ps, mean
+                          443.0), 42.8 at TT (306.2 to 349.1), 45.3 at FF
+                          (241.8 to 287.1) against 80
+slvt_share         pass   12.2% of 93,399 cells, limit 28%
+utilization        FAIL   47.02% of the core against the target of 46% +/- 1:
+                          16,428.8 um2 of cells; 773 more cells than
+                          ``close-1`` from the 30% load margin and its second
+                          repair, and from hold repair
+macro_power        pass   on sign-off's power table
+ir                 pass   VDD 2.54%, VSS 2.19% at 1.25 times the power-virus
+                          power against 3%, both at ``clkbuf_5_10_0_clk_regs``
+                          (estimates, typical-only SRAM models)
+own_faults         pass   each of our checks fails on its bad input
+scan_shift         pass   16 of 16 chains
+handoff            pass   views written and read back, 459 s
+================== ====== =====================================================
+
+Sign-off's figures: 93,399 cells, 16,429 um2 of cells, 937.4 mm of wire,
+73.99 mW at TT on the power-virus run; 47,344 DRC markers in the 15 rules
+that stock blocks break too (94 of 470 windows), none in the judged rules;
+LVS clean. ``tests/signoff.sh`` counted the sign-off command and
+utilization as its two failures (``signoff: 9 passed, 2 failed, 4009 s``, the
+time of the third part).
+
+
 Sign-off run of close-1
 =======================
 

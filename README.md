@@ -12,31 +12,45 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the routed block of run `close-1`, drawn from its GDS
+The picture is the released block, run `close-2`, drawn from its GDS
 (`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
 amber, M6 magenta and M7 cyan, each over the one below, with the supply
 straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: not signed off; one capacitance pin open.** Run `close-1` is
-`make signoff` in a fresh clone of the landed main with an empty build
-folder (stages from global routing on, the sign-off command and our scripts
-at commit f458ac9; runs/signoff.rst). It took 11,631 s, 3.2 hours, with the
-router uncapped: zero router violations in seven passes, DRC clean in the
-judged rules, LVS clean, setup met at every corner (+2.1 ps at SS in func),
-hold met in both modes (+0.4 ps at FF), slew clean, core clock skew 57.5 ps
-at SS, and our own scripts all pass. The sign-off command ended `SIGNOFF
-FAIL`, failing only on the stale pending row of slack, which is removed, with
-electrical open on one driver pin at FF: `u_rewrite/_08161_/Y`, 23.17 fF
-against 23.04, which the flow's timer reads but does not count with two
-corners loaded (signoff/pending). Run again on the same build with that row removed and
-the hand-off views committed, the command ended `SIGNOFF OPEN` with 28
-checks passed and only electrical open. Of the deck's markers in
-rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie in
-the kit's layout of the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every
-flop, and the V1.S.4 markers come from the router's via onto its CLK pin
-(runs/scan_flop_drc.rst).
+**Status: release 1.0, signed off (`SIGNOFF PASS`), with one own-script
+miss.** Run `close-2` is `make signoff` in a fresh clone with an empty build
+folder (commits 1089791 and 325124a, the ECO stage onward at the second;
+runs/signoff.rst). Its stages took 3.7 hours, with the router uncapped:
+zero router violations in seven passes, a timing ECO of 29
+threshold-voltage swaps with no new routing, DRC clean in the judged rules,
+LVS clean, setup met at every corner (+8.7 ps at SS in func), hold met in
+both modes (+1.3 ps at FF), slew and load clean at every corner, core clock
+skew 56.7 ps at SS. The sign-off command inside `make signoff` failed only on
+rebuilt, since views/ still held the previous run's views; with `close-2`'s
+views committed (commit 6bd3aa1), `signoff run signoff/tlr.toml --release`
+on the same build ended `SIGNOFF PASS`, 30 checks passed. Our own scripts
+pass except utilization: 47.02% of the core against 46% +/- 1 (What is
+open). Of the deck's markers in rules that sign-off does not judge, the
+LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of the scan flop
+`SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4 markers come
+from the router's via onto its CLK pin (runs/scan_flop_drc.rst).
+
+## Release 1.0
+
+Release 1.0 is commit 6bd3aa1's flow and views, signed off by the release
+run of `close-2`, with its records in the tagged commit `v1.0`.
+
+Closed: function, bench, coverage and mutants; equivalence of RTL, netlist
+and layout; every routing, DRC, LVS, timing, electrical, clock, IR, power and
+SDC check of the sign-off command at the release bars; core clock skew,
+scan shift through every chain, SLVT share, macro power and the four-state
+simulation; the hand-off views, read back (doc/integration.rst).
+
+Open (section What is open): utilization 0.02 points over its band, the IR
+fix stages outside the main chain, the repeatability of a fresh run's views,
+the router's memory, and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -52,60 +66,65 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +2.1 ps at SS in func, TNS 0 (+133.6 at TT, +182.0 at FF) | `close-1` |
-| Hold at FF | met | sign-off: +0.4 ps at FF, +5.0 at TT, +13.6 at SS, in both modes | `close-1` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +8.7 ps at SS in func, TNS 0 (+140.8 at TT, +190.1 at FF) | `close-2` |
+| Hold at FF | met | sign-off: +1.3 ps at FF, +4.4 at TT, +13.4 at SS, in both modes | `close-2` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 92,626 cells and 10 macros routed (window depth 6) | `close-1` |
-| Utilization at the outline | 46% | 46.84% of the core (`tests/utilization.tcl`) | `close-1` |
-| SLVT share | at most 28% of cells | 12.3% of 92,626 cells (`tests/slvt_share.tcl`) | `close-1` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-1` |
-| Core clock skew | 80 ps | 57.5 ps at SS, 44.6 at TT, 45.9 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 419.2 to 476.7 ps at SS | `close-1` |
-| Power on the power virus | -- | 73.77 mW at TT (sign-off's power check) | `close-1` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-1` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.53%, VSS 2.19% (`flow/ir.tcl`), worst at one register-tree buffer in the macro zone; sign-off's ir: 2.02% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-1` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 93,399 cells and 10 macros routed (window depth 6) | `close-2` |
+| Utilization at the outline | 46% | 47.02% of the core (`tests/utilization.tcl` fails: band 46% +/- 1) | `close-2` |
+| SLVT share | at most 28% of cells | 12.2% of 93,399 cells (`tests/slvt_share.tcl`) | `close-2` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-2` |
+| Core clock skew | 80 ps | 56.7 ps at SS, 42.8 at TT, 45.3 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.1 to 474.8 ps at SS | `close-2` |
+| Power on the power virus | -- | 73.99 mW at TT (sign-off's power check) | `close-2` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-2` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.19% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-2` |
 | Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-1` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on an activity estimate, so they are estimates. `make ci` passed 7 of 7
-checks in a clean clone with an empty HOME (commit f81be0e) in about eight
-minutes: the flow to global placement took 371 s, the early sign-off run 83 s
-and the floorplan check 12 s, with the function checks (159 s), the
-four-state simulation (7 s), the window-depth simulations (152 s) and the
-CRC equivalence proof with its fault (21 s) beside them.
+checks in a clean clone with an empty HOME (commit 6bd3aa1) in 683 s, at
+the lowest priority beside two sign-off runs: the flow to global placement
+took 586 s, the early sign-off run 83 s and the floorplan check 14 s, with
+the function checks (300 s), the four-state simulation (8 s), the
+window-depth simulations (285 s) and the CRC equivalence proof with its
+fault (32 s) beside them.
 
 ## What is open
 
-In the order of the next pass (signoff/pending has each figure):
+- Utilization: 47.02% of the core in `close-2` against the target of 46%
+  +/- 1 (`tests/utilization.tcl` fails). The block has 93,399 cells, 773 more
+  than `close-1` (46.84%): the load margin of 30% at global route and its
+  second repair added 304 buffers, and hold repair 468 more. Cutting cells to
+  meet it is not done; the next pass looks at the hold buffers (below).
 
-- Electrical: one driver pin over the capacitance limit at FF,
-  `u_rewrite/_08161_/Y` (AOI21x1, eight loads), 23.17 fF against 23.04.
-  Repair at global route and the ECO stage time SS and FF in one session,
-  where the timer reads this load but counts no violation. The fix is a
-  count and repair at FF alone in the ECO stage; its repair path then
-  reroutes the block from the guides, about 90 minutes here, and has not yet
-  run to a routed result on this block (runs/route.rst).
-- Release 1.0 waits for that pin: `signoff run --release` was not run on
-  `close-1`, since electrical is open, and `v1.0` is not tagged. The
-  hand-off views of `close-1` are written and read back, and the LEF and
-  Liberty models are committed in views/ and compared by sign-off's rebuilt
-  check.
 - IR hot-spot fixes: the drop on the power-virus power is within the limit
-  (2.53% and 2.19% at 1.25x). The fix stages `ir_fix` (straps and via
-  stacks after placement) and `ir_clock` (clock buffers out of the hot
-  tiles after the tree) exist and were measured on copies of `route-5`'s and
-  `route-6`'s databases (runs/ir_fix.rst, estimates), but the main chain
-  does not read their databases yet, so there is no before-and-after record
-  on a routed, fixed block.
-- Hold buffers: all 3,992 lie on paths from input ports, 1,043 of their
-  pins on the ingress registers behind `rx_*` (runs/hold.rst); their cause
-  is the ports' minimum budget.
+  (`close-2`: VDD 2.54%, VSS 2.19% at 1.25x, one hot spot at the east
+  corner of a partition-table macro, runs/ir_fix.rst). The fix stages `ir_fix` (straps and via stacks after placement)
+  and `ir_clock` (clock buffers out of the hot tiles after the tree) exist
+  and were measured on copies of `route-5`'s and `route-6`'s databases
+  (runs/ir_fix.rst, estimates), but the main chain does not read their
+  databases, so there is no before-and-after record with timing on a
+  routed, fixed block.
+- Repeatability: `close-1` and `close-2` ran the same stages up to the
+  clock tree, yet their global routes before repair differ slightly
+  (1,118,016 and 1,118,025 um of wire); where the two first differ was not
+  traced. A fresh run may therefore write views that differ from those in
+  views/, which sign-off's rebuilt check would then fail until they are
+  committed again.
+- Router memory: detailed routing holds about 1 GB for each 1% of its first
+  pass and peaks at 41.4 GB, whatever the thread count or allocator
+  setting (runs/route.rst, section Router memory); what it keeps is inside
+  the router. Routing must run alone on this machine.
+- Hold buffers: all lie on paths from input ports or on scan-shift paths,
+  most on the ingress registers behind `rx_*` (runs/hold.rst, from
+  `close-1`); their cause is the ports' minimum budget.
 - Size: the block is about 85% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
+- Mutants: four survivors stay listed with their reasons (runs/bench.rst).
 
 ## Using the repository
 
