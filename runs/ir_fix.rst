@@ -261,9 +261,9 @@ spots, by ``flow/ir_hotspots.py`` (``make ir-hotspots``), tiles of 8 um
 within 90% of each rail's worst::
 
     VDD: worst 17.75 mV (2.54%), 1 spots of 8 um tiles within 90% of it
-   17.75 mV at (  46.7,  42.9) clkbuf_5_10_0_clk_regs: 2 tiles, 82 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 33.2 um from the nearest VDD bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.03 mW, BUFx8_ASAP7_75t_L 0.01 mW
-VSS: worst 15.34 mV (2.19%), 1 spots of 8 um tiles within 90% of it
-   15.34 mV at (  46.7,  43.2) clkbuf_5_10_0_clk_regs: 2 tiles, 76 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 25.9 um from the nearest VSS bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.02 mW, BUFx8_ASAP7_75t_L 0.01 mW
+       17.75 mV at (  46.7,  42.9) clkbuf_5_10_0_clk_regs: 2 tiles, 82 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 33.2 um from the nearest VDD bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.03 mW, BUFx8_ASAP7_75t_L 0.01 mW
+    VSS: worst 15.34 mV (2.19%), 1 spots of 8 um tiles within 90% of it
+       15.34 mV at (  46.7,  43.2) clkbuf_5_10_0_clk_regs: 2 tiles, 76 cells, 0.08 mW, 0.4 times the die's average power density (0.5 times within 24 um), 25.9 um from the nearest VSS bump; most power in BUFx12_ASAP7_75t_L 0.04 mW, SDFHx1_ASAP7_75t_L 0.02 mW, BUFx8_ASAP7_75t_L 0.01 mW
 
 Each rail has one hot spot, the same on both: two tiles at the east corner
 of the partition-table macro of lookup pipe A, inside the macro zone, with
