@@ -20,7 +20,8 @@ Closure run ``close-2``). It ran in three parts in the same folder:
    sign-off command and our scripts.
 
 The flow files that the kept stages read are the same at both commits;
-325124a changed only ``flow/eco.tcl`` and files that no stage reads.
+between them only ``flow/eco.tcl`` changed among the stages' inputs; the
+other changes were documents, new scripts and a new Makefile target.
 
 ================ ======== ==============================================
 Stage            Time     Note
