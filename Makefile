@@ -80,14 +80,14 @@ place: pdn
 	    $(OPENROAD) flow/place.tcl)
 
 # scan chains, place.odb to scan_stitch.odb
-scan_stitch: place
-	$(call stage,scan_stitch,flow/scan_stitch.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/place.odb,$(BUILD)/scan_stitch.odb,\
+scan_stitch: ir_fix
+	$(call stage,scan_stitch,flow/scan_stitch.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/ir_fix.odb,$(BUILD)/scan_stitch.odb,\
 	    $(OPENROAD) flow/scan_stitch.tcl)
 
 # clock tree, scan_stitch.odb to cts.odb
 cts: scan_stitch
-	$(call stage,cts,flow/cts.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/scan_stitch.odb,$(BUILD)/cts.odb,\
-	    $(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/mirror.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/scan_stitch.odb,$(BUILD)/cts.odb,\
+	    $(OPENROAD) flow/cts.tcl && MIRROR_DB=$(BUILD)/cts.odb $(OPENROAD) flow/mirror.tcl)
 
 # IR hot-spot fix on the placed database: the activity estimate, the drop
 # map before, the straps and vias of flow/ir_fix.tcl, and the map after.
@@ -282,8 +282,8 @@ routed-picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=$(ROUTED_GDS) -rd out=doc/images/routed.png
 
 # global routing with repair on its parasitics
-grt: cts
-	$(call stage,grt,flow/grt.tcl flow/clock_trim.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/cts.odb,$(BUILD)/global_route.odb,\
+grt: ir_clock
+	$(call stage,grt,flow/grt.tcl flow/clock_trim.tcl flow/corners.tcl constraints/tlr_func.sdc $(MACRO_LIBS) $(BUILD)/ir_clock.odb,$(BUILD)/global_route.odb,\
 	    GRT_STEP=trim $(OPENROAD) flow/grt.tcl && $(OPENROAD) flow/grt.tcl)
 
 # detailed routing

@@ -300,9 +300,10 @@ estimate_parasitics -placement
 repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
 
 # detailed placement
+# Mirroring follows in a session of its own (flow/mirror.tcl), whose
+# result does not depend on what this session did before it.
 set_placement_padding -global -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 # Hold buffers from the repair above get their supply pins here; without
 # it they stay unconnected until the finish stage, and a drop analysis of

@@ -13,7 +13,9 @@ set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "repair"}]
 if {$step ni {trim repair}} {
     error "grt: GRT_STEP must be trim or repair, not $step"
 }
-read_db [expr {$step eq "trim" ? "build/tlr/cts.odb" : "build/tlr/trim.odb"}]
+# The trim reads the clock tree after the IR fix has moved tree buffers out
+# of the hot spots (make ir_clock).
+read_db [expr {$step eq "trim" ? "build/tlr/ir_clock.odb" : "build/tlr/trim.odb"}]
 source flow/corners.tcl
 
 # functional constraints, propagated clocks

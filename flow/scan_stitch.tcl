@@ -1,6 +1,7 @@
 # Scan chain stitch by location, after detailed placement
 set_thread_count $::env(NUM_CORES)
-read_db build/tlr/place.odb
+# The placed database with the IR fix's straps and vias (make ir_fix)
+read_db build/tlr/ir_fix.odb
 source flow/corners.tcl
 read_sdc constraints/tlr_func.sdc
 
