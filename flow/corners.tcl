@@ -24,5 +24,23 @@ foreach {corner tag} {ss SS ff FF} {
 # As in synthesis, minus the scan flops, which repair may size.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}]
 
+# hold buffers
+# The platform bars every *xp* cell, the kit's delay cells HB1xp67 to
+# HB4xp67 too, so hold repair strung BUFx2 cells: 5,478 of them in the
+# clock tree stage of close-2's placement. With the delay cells free during
+# that repair alone, the same stage on the same database inserted 2,466
+# (all HB4xp67, which has BUFx2's pin shapes on seven sites in place of
+# five), the design area fell from 19,287 to 19,140 um2, and the worst hold
+# on placement parasitics went from -11.1 to -7.8 ps. The cells are freed
+# around each repair_timing call, so that repair_design never sizes a net's
+# driver into one.
+proc with_delay_cells {script} {
+    set cells [get_lib_cells {HB*xp67_ASAP7*}]
+    unset_dont_use $cells
+    set failed [catch {uplevel 1 $script} message options]
+    set_dont_use $cells
+    return -options $options $message
+}
+
 # wire estimates
 source $platform/setRC.tcl

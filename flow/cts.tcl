@@ -297,7 +297,7 @@ read_constraints
 estimate_parasitics -placement
 
 # setup and hold repair at SS and FF
-repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose
+with_delay_cells {repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100 -verbose}
 
 # detailed placement
 # Mirroring follows in a session of its own (flow/mirror.tcl), whose

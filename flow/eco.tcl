@@ -324,7 +324,7 @@ set_placement_padding -global -right 1
 # The load margin of 10% covers the loads' pin capacitance at FF, about 20%
 # above SS on the pin of close-1, in case repair judges the load at SS.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100
+with_delay_cells {repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 100}
 
 # legalize the changed cells
 # Every cell that repair left alone is locked, so that only new and resized

@@ -125,7 +125,7 @@ proc port_minimum_budgets {offset} {
     set_input_delay {*}$::fabric -min [expr {-$offset}] [get_ports {scan_in[15]}]
 }
 port_minimum_budgets $port_hold_margin
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+with_delay_cells {repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100}
 port_minimum_budgets 0
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
