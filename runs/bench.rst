@@ -20,18 +20,101 @@ mutants, control       17 of 20                         14 of 20
 
 The runs take 1.7 s of simulation together. Coverage has no exclusions.
 
-Four mutants survive. No test from the specification has caught them yet,
-and each stays listed here:
+Survivors
+---------
 
-- ``tlr_counters``, bit 20 of a counter sum stuck at 0. A counter reaches
-  2^20 only after about 75,000 full flits, far beyond the bench's time.
-- ``tlr_lookup``, ``read_pending`` stuck at 1. The table read register then
-  reloads every cycle, but its only reader samples it with ``tbl_ack``,
-  when the value is still right.
-- ``tlr_ahb``, ``!req_seen`` stuck at 1. It shows only when a crossing
-  request is still high as the core leaves reset, which needs a core reset
-  shorter than the 32 cycles the specification requires.
-- ``tlr_xbar``, ``can`` stuck at 0 in the flit-room term. It delays a third
-  flit's beat into the window by a cycle only while two whole flits wait
-  there, when egress is the bottleneck. The workload, credits and
-  mixed-packing rates are unchanged under it.
+Four mutants survive, the same four as in ``bench-final``. We checked
+each against the Damietta-TLR interface specification and applied each by
+hand to a scratch copy of the RTL, where probe cases that are not part of the
+bench ran beside the unmodified RTL. None of them changes what the
+specification defines at the ports or registers in a run of the bench's
+length, so the bench has no new case for them.
+
+====== ========================================== ==================================
+Mutant Change                                     What would show it
+====== ========================================== ==================================
+7      ``tlr_counters``, bit 20 of the sum of     ``DROP_MISMATCH`` past 2^20, at
+       ``DROP_MISMATCH`` stuck at 0               least 2^19 cycles of traffic
+99     ``tlr_lookup``, pipe A's ``read_pending``  HRDATA of a table write, which
+       stuck at 1                                 is not specified
+103    ``tlr_ahb``, ``!req_seen`` stuck at 1      a core reset of 9 cycles or less,
+                                                  where 32 is the minimum
+105    ``tlr_xbar``, ``can`` stuck at 0 in the    the edge at which a beat is taken
+       held outcome's flit-room term              under credit back-pressure, which
+                                                  is not specified
+====== ========================================== ==================================
+
+The numbers are those of the mutant check's report.
+
+Counter (7). The mutated adder is that of ``count[5]``, which is
+``DROP_MISMATCH``. A legal case can reach it. Every counter is 32 bits wide
+and wraps (section Counters), and the two lookup pipes drop at most two
+mismatching fields a cycle, which full traffic of 14 fields every seven
+cycles reaches. A probe sent 74,900 flits of 14 mismatching fields back to
+back and read the counters. The unmodified RTL read 1,048,600 and the mutant
+24. The probe took 600,054 cycles, 549 us of simulated time and 7 s on the
+RTL, against about 53 us for all nine bench runs together. The sign-off's
+gate-level runs simulate about 0.79 us a second, so the case would add about
+12 minutes to each of the eight netlist runs of its test (two netlists, four
+starts each). We left it out.
+
+Table read data (99). Pipe A's read data register then loads in every cycle,
+not only in the cycle after a granted read. The crossing copies it only with
+``tbl_ack``, two cycles after the grant, and the entry's bank is held for the
+whole access, so every read returns the same word. A table write copies the
+register as well, and the fabric shows that copy on HRDATA for the write. A
+probe that printed HRDATA at the end of every transfer in the registers,
+tables, core_reset and fabric_reset runs found 140 differences, every one on
+a table write and none on a read. The specification, like AHB-Lite, defines
+read data for reads only.
+
+Core acceptance (103). The core's edge detector resets to "seen", so that a
+request still high as the core leaves reset is not taken. The fabric drops
+its request once it sees ``core_up`` fall, within 4 ``hclk`` cycles (about 11
+``clk`` cycles), and the core's synchronizer follows two cycles later. With
+``rst_n`` low for the specified minimum of 32 cycles the request is low long
+before release. A probe put core resets of 1 to 16 cycles on a route write
+just raised on the crossing. From 10 cycles up the mutant and the RTL behaved
+the same. With 9 cycles or fewer the mutant made writes that the RTL
+dropped, which the specification allows either way for a core reset during
+a table access. With 1 or 2 cycles the unmodified RTL left some transfers
+without a response, which is what the minimum is for.
+
+Crossbar flit room (105). In the held outcome, the flit-room term no longer
+counts the head flit's beat 4 as leaving in the next cycle. That matters only
+when beat 4 waits with no credit left, a whole second flit of at most three
+occupied sectors waits behind it, and a credit arrives. The window then
+refuses the next flit's beat for one cycle. A probe sent 80 flits back to
+back for each of five packings (no field, one, three, dense and random) and
+each credit return delay from 1 to 16 cycles, 6,400 flits in all. Under the
+mutant 249 flits had a beat taken a cycle earlier or later, all at delays of
+7 cycles or more, but the first beat of every flit left at the same edge and
+every rate was the same.
+
+The specification times ingress in two places only, and neither reaches this
+case. The throughput rule assumes credits returned as fast as beats are sent.
+With the bench's return, one cycle after each beat, the credit count never
+fell below 6 in the probe. It comes near zero only at delays of 7 cycles or
+more, where the unmodified RTL also runs slower than seven cycles a flit (7.267 for
+random packings at 7 cycles, 7.617 for dense ones at 8). The latency bound
+covers uncontended flits only, and a flit taken behind two whole flits is
+contended. So the cycle at which its beat is taken has no specified value to
+check.
+
+Runs of the survivor review, on the unchanged bench and RTL:
+
+=============================================== ==================================
+Run                                             Result
+=============================================== ==================================
+``--only design,bench,coverage -j 2``           design 14 of 14, bench 13 of 13
+                                                items with 9 runs passing, lines
+                                                100% (696 of 696), branches 100%
+                                                (267 of 267)
+``--only mutants -j 2``                         29 of 30 (2 more proved equal),
+                                                control 17 of 20, survivors 7,
+                                                99, 103 and 105, in 419 s
+probes on hand-mutated copies                   as above, each mutant seen only
+                                                where described
+=============================================== ==================================
+
+Gate-level runs were not made for this review.
