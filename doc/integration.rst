@@ -15,8 +15,8 @@ Item                       Value
 ========================== ===============================================
 outline                    die 462.888 x 95.040 um (43,993 um²), core
                            458.568 x 90.720 um, frozen at RTL freeze
-power, power virus, TT     73.99 mW per copy, 22.10 mW of it in the macros
-                           (run ``close-2``, sign-off's power check; the
+power, power virus, TT     72.49 mW per copy, 22.10 mW of it in the macros
+                           (run ``close-3``, sign-off's power check; the
                            macros' share is the specification's 2.5 and
                            1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
@@ -276,15 +276,15 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-2`` (runs/signoff.rst; views/ holds its models), the
+From run ``close-3`` (runs/signoff.rst; views/ holds its models), the
 models give:
 
 ====== =========== =========== ============ ============
 Corner clk latency clk to out  hclk latency hclk to out
 ====== =========== =========== ============ ============
-SS     475.2 ps    703.8 ps    67.4 ps      217.1 ps
-TT     349.7 ps    513.4 ps    48.7 ps      150.6 ps
-FF     288.3 ps    403.1 ps    38.8 ps      114.1 ps
+SS     476.1 ps    707.8 ps    67.4 ps      203.9 ps
+TT     347.0 ps    517.3 ps    48.8 ps      142.5 ps
+FF     277.5 ps    411.4 ps    39.1 ps      108.4 ps
 ====== =========== =========== ============ ============
 
 The latency is each model's largest clock-tree path
@@ -315,10 +315,10 @@ package and the bumps lies outside it.
 
 ====== ====================================== ==============================
 Rail   Worst drop at 1.25x, released block    Sign-off's ir at 1x
-       (run ``close-2``)
+       (run ``close-3``)
 ====== ====================================== ==============================
 VDD    2.54% at (46.7, 42.9) um               2.03% against 2.4%
-VSS    2.19% at (46.7, 43.2) um               1.75% against 2.4%
+VSS    2.18% at (46.7, 43.2) um               1.75% against 2.4%
 ====== ====================================== ==============================
 
 Both lie at the east corner of a partition-table macro in the macro zone,

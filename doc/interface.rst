@@ -356,6 +356,9 @@ Throughput
 With credits returned as fast as beats are sent, traffic enabled and no table
 access, the block sustains one flit every seven ``clk`` cycles for any
 packing of up to 14 fields per flit, including flits offered back to back.
+Credits that come back later lower the rate, because a beat then waits for
+its credit. The testbench checks the rate with each credit returned one
+cycle after its beat.
 
 Latency
 ~~~~~~~

@@ -45,6 +45,8 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-1``                   detailed   +2.1 ps     0         +0.4    0        0      92,626     46.8% of the core
 ``route-memory``              detailed   --          --        --      --       --     --         --
 ``close-2``                   detailed   +8.7 ps     0         +1.3    0        0      93,399     47.0% of the core
+``close-3``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
+``close-4``                   global rt. --          --        --      0        n/r    --         --
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -52,13 +54,14 @@ placement parasitics, ``route-1``, ``place-routability`` and ``grt-frozen``
 the global routes' before repair, ``route-2`` and ``route-3`` after repair,
 ``route-4`` the flow's own extraction of the routed block and ``route-5``
 sign-off's (DRC: the router's violations; ``route-5`` had one routing pass),
-``route-6``, ``close-1`` and ``close-2`` sign-off's, with no pass cap
-(``close-1`` and ``close-2``: hold at FF in both modes; ``close-2`` after
-the ECO stage's threshold-voltage swaps).
+``route-6`` and the ``close`` runs sign-off's, with no pass cap
+(``close-1`` to ``close-3``: hold at FF in both modes; ``close-2`` and
+``close-3`` after the ECO stage's threshold-voltage swaps). ``close-4``
+repeated ``close-3`` up to global routing to compare the databases.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
-crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1`` and
-``close-2``; ``route-memory`` in route.rst),
+crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6`` and ``close-1``
+to ``close-3``; ``route-memory`` in route.rst), repeat.rst (``close-4``),
 hold.rst and scan_flop_drc.rst.

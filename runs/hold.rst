@@ -54,3 +54,41 @@ Not found here: where the hold buffers that the tree stage reports
 database, which holds 2,982; the report reads only the final database.
 The count can fall only at its cause, the ports' minimum budget, which
 comes from the specification's port entries; the block does not change it.
+
+Delay cells for hold (``close-3``)
+----------------------------------
+
+The platform's list of barred cells takes every ``*xp*`` cell, so it also
+bars the kit's delay cells ``HB1xp67`` to ``HB4xp67``, and hold repair built
+its chains from ``BUFx2``. Since commit b81047d the delay cells are free
+during each ``repair_timing`` call of the tree, global-route and ECO stages
+and barred again before any other repair (``with_delay_cells`` in
+``flow/corners.tcl``). Repair picks ``HB4xp67``, which has the pin shapes of
+``BUFx2`` on seven sites in place of five.
+
+We first ran the tree stage alone on ``close-2``'s ``scan_stitch.odb``, once
+with the delay cells free and once without (1,967 endpoints with hold
+misses in both)::
+
+    without: [INFO RSZ-0032] Inserted 5478 hold buffers.   Design area 19287 um^2
+    with:    [INFO RSZ-0032] Inserted 2466 hold buffers.   Design area 19140 um^2
+
+================================ ============= =============
+Figure                           ``close-2``   ``close-3``
+================================ ============= =============
+hold buffers, tree stage         5,478         2,466
+hold buffers, global route       2,046         906
+``hold*`` cells, final database  4,520 BUFx2   1,573 HB4xp67
+their cell area                  329.5 um2     160.5 um2
+cells, final database            93,399        89,224
+utilization (tests/utilization)  47.02%        46.52%
+router violations after pass 0   31,371        32,353
+worst hold, FF, sign-off         +1.3 ps       +1.1 ps
+================================ ============= =============
+
+``close-3`` also carries the IR fix stages (runs/ir_fix.rst), so its
+figures are not the delay cells' effect alone. The hold report of its final
+database (1,573 buffers in 1,100 chains) has the same classes as
+``close-1``'s: 1,043 ingress data pins behind the ``rx_*`` ports, 79 logic
+inputs in ``u_ahb`` and 14 scan inputs. The router reached zero violations
+in eight passes, so the delay cells left no pin-access fault behind.

@@ -272,17 +272,96 @@ is the grid, not the load there: the spot draws 0.4 times the die's average
 power density (0.5 times within half a bump pitch), and it lies 33 um from
 the nearest VDD bump and 26 um from the nearest VSS bump, where the rows end
 against the macro and their rails are fed from one side. The map
-(doc/images/ir_release.png, drawn by ``flow/ir_map.py`` in ``make ir``)
+(doc/images/ir_close2.png, drawn by ``flow/ir_map.py`` in ``make ir``)
 shows the rest of the die at under about half the limit, with the weaker
 bands along the north and south edges between the bump rows and the core
 edges.
 
-.. image:: ../doc/images/ir_release.png
+.. image:: ../doc/images/ir_close2.png
 
 The fix stages were not run on ``close-2``: the main chain does not read
 their databases, so there is no before-and-after record with timing on a
 routed, fixed block (README, What is open). These figures rest on the
 typical-only SRAM models and are estimates.
+
+In the main chain (``close-3``)
+------------------------------
+
+Since commit 7094aa0 the scan stitch reads ``ir_fix.odb`` and global routing
+reads ``ir_clock.odb``, so both steps are part of every ``make`` of the
+block. ``close-3`` (runs/signoff.rst) is the first routed run with them.
+Each step finds its places on the drop map of its own input database, drawn
+with the activity estimate, since the bench's power-virus power exists only
+for the final netlist. The straps step on the placed database::
+
+    IR fix: VDD worst 11.86 mV, 192 cells at 80% of it or more
+    IR fix: VSS worst 9.83 mV, 457 cells at 80% of it or more
+    IR fix: north edge strap VDD on M6, x 15.5 to 37.5, y 92.160 to 92.448 um
+    IR fix: north edge strap VDD on M6, x 37.7 to 64.5, y 92.160 to 92.448 um
+    IR fix: 4 edge straps, 4 M7 straps lengthened, 40 vias to them
+    IR fix: 104 via stacks from M8 to M5, 0 crossings left for lack of room
+
+and the clock step on the tree::
+
+    IR fix: 130 of 5280 clock buffers stand in 91 hot tiles, 99 tiles on bare rail ends are kept free
+    IR fix: clock buffers moved 5.0 um on average, 8.3 um at most
+
+=================== ==================== ==================== ====================
+Map (estimate)      VDD worst (mV)       VSS worst (mV)       Worst VDD, VSS (%)
+=================== ==================== ==================== ====================
+placed, before      11.86 (10.6, 59.7)   9.83 (100.7, 49.1)   1.69, 1.40
+placed, after       11.68 (10.6, 59.7)   9.47 (100.7, 49.1)   1.67, 1.35
+tree, before        10.90 (10.6, 59.7)   11.62 (100.3, 44.3)  1.56, 1.66
+tree, after         10.86 (10.6, 59.7)   9.14 (91.4, 45.5)    1.55, 1.31
+=================== ==================== ==================== ====================
+
+On the routed block, at 1.25 times the power of the bench's power-virus run
+(``make ir`` on each run's final database and its own sign-off power table),
+before the fix (``close-2``) and with it (``close-3``)::
+
+    close-2  VDD  17.75 mV  2.54%  (46.7, 42.9)  clkbuf_5_10_0_clk_regs
+    close-2  VSS  15.34 mV  2.19%  (46.7, 43.2)  clkbuf_5_10_0_clk_regs
+    close-3  VDD  17.77 mV  2.54%  (46.7, 42.9)  clkbuf_5_10_0_clk_regs
+    close-3  VSS  15.28 mV  2.18%  (46.7, 43.2)  clkbuf_5_10_0_clk_regs
+
+Sign-off's ir check read 2.03% and 1.75% at 1x in both runs. The worst
+point did not move, because neither estimate map marked it. On the tree's
+map, ``clkbuf_5_10_0_clk_regs`` dropped 8.9 mV against a worst of 10.90 mV,
+82% of it, under the clock step's share of 90%, so the step left that
+buffer where it was. The estimate puts the power of a gated net into its
+clock gate and spreads the register tree's power evenly, while under the
+power virus every register toggles, so the two maps rank this buffer
+differently. The straps and the moved buffers lowered the estimate maps by
+0.2 to 2.5 mV where they acted, but not at the power virus's hot spot. The
+fix as it stands therefore leaves the released block's worst drop where it
+was. Taking the stage's places from the power-virus map of the previous
+run, or moving that buffer by the routed map in an ECO, is the next step;
+neither was run here.
+
+Timing before and after, from the sign-off runs (worst slack, TNS 0
+everywhere):
+
+====== ====== ============ ============ ============ ============
+Mode   Corner Setup before Setup after  Hold before  Hold after
+====== ====== ============ ============ ============ ============
+func   SS     +8.7 ps      +5.3 ps      +13.4 ps     +1.3 ps
+func   TT     +140.8 ps    +145.5 ps    +4.4 ps      +4.1 ps
+func   FF     +190.1 ps    +192.4 ps    +1.3 ps      +1.1 ps
+shift  SS     +701.2 ps    +704.8 ps    +13.4 ps     +1.3 ps
+shift  TT     +769.7 ps    +772.2 ps    +4.4 ps      +4.1 ps
+shift  FF     +808.3 ps    +809.9 ps    +1.3 ps      +1.1 ps
+====== ====== ============ ============ ============ ============
+
+Every figure is met in both runs, but setup at SS and hold at SS and FF are
+worse after. ``close-3`` also changed hold repair to the kit's delay cells
+and the tree's mirroring (runs/hold.rst, runs/repeat.rst), so
+the differences are not the fix's alone. The worst hold at SS is now the
+scan-input path from ``scan_in[14]`` to ``u_ingress/in_seq[4]`` (+1.3 ps),
+and the ECO stage aims hold at 1 ps.
+
+The map of ``close-3`` (doc/images/ir_release.png, ``make ir``):
+
+.. image:: ../doc/images/ir_release.png
 
 What the fix costs
 ------------------
@@ -315,24 +394,17 @@ count, clk or unit in the inputs``.
 What was not checked
 --------------------
 
-- Timing before and after cannot be measured without routing a design that
-  carries the fix, and no detailed routing was run. The clock step moves
-  5% of the tree buffers by 4.2 um on average, which changes their wires
-  and so the skew, and the straps take M6 and M7 tracks at the north edge,
-  where 59 of route-5's nets ran.
-- The new shapes have not been through the kit's deck or the router's
-  checker. They keep the grid's widths, track grid and via definitions, and
-  72 nm from other supply shapes on M6 and M7.
-- The stages are not in the main chain. ``scan_stitch`` still reads
-  ``place.odb`` and ``grt`` reads ``cts.odb``, so no database of the chain
-  has both steps. The routed figures come from a copy with the fix laid
-  over it, placed from the routed map: there the edge straps span x 11.8 to
-  37.3 and 199.8 to 277.2 um with 25 stacks, where the placed map gave 13.9
-  to 37.6 and 189.8 to 275.3 um with 65 stacks.
-- In ``cts.odb`` the 5,279 hold buffers that repair adds after the last
-  ``global_connect`` of the clock tree stage are not joined to VDD and VSS
-  until the final stage, so the drop map of that database leaves out their
-  0.88 mW. ``flow/ir.tcl`` does not notice this.
+- Timing with the fix was measured once, on ``close-3``, together with
+  other changes of that run (section In the main chain).
+- In ``close-3`` the new shapes went through the router (0 violations)
+  and sign-off's DRC (0 in the judged rules). They keep the grid's widths,
+  track grid and via definitions, and 72 nm from other supply shapes on M6
+  and M7.
+- Until commit 7094aa0 the stages were not in the main chain, and the
+  figures above ``close-3`` come from copies with the fix laid over them.
+- Until the tree stage joined its hold buffers to VDD and VSS after repair,
+  the drop map of ``cts.odb`` left out their power (0.88 mW in
+  ``route-5``). ``flow/ir.tcl`` does not check for unjoined cells.
 - The hot shares (80% for the straps, 90% for the clock step) were set on
   route-5 alone. At 80% the clock step moved 936 of 3,636 buffers on the
   estimate, which we judged too many.

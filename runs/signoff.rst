@@ -1,3 +1,104 @@
+Sign-off run of close-3
+=======================
+
+``close-3`` is ``make signoff`` in a fresh clone of commit b81047d with an
+empty build folder and the router uncapped. It ran once, from 09:26 to
+12:44 UTC, without a stop. Against ``close-2`` the flow had three changes:
+the IR fix stages in the main chain (runs/ir_fix.rst), hold repair with the
+kit's delay cells (runs/hold.rst) and the tree's mirroring in a session of
+its own (runs/repeat.rst). Beside it, ``close-4`` ran ``make grt`` from
+another clone of the same commit, for the repeatability check.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        160 s
+floorplan        11 s
+scan swap        23 s
+power grid       94 s
+placement        417 s
+IR fix, straps   363 s    activity estimate, two drop maps
+scan stitch      57 s
+clock tree       479 s    with the mirroring session
+IR fix, clock    331 s    130 tree buffers moved
+global route     1,228 s  two sessions, the pad trim and the repair
+detailed route   4,814 s  twelve threads, eight passes, 0 violations
+ECO              159 s    14 threshold-voltage swaps, no routing
+finish           183 s
+hand-off views   446 s
+sign-off         2,703 s  the command; our scripts beside and after it
+total            11,871 s 3.3 hours, ``tests/signoff.sh`` from start to end
+================ ======== ==============================================
+
+The router's passes left 32,353, 4,314, 2,759, 75, 3, 3, 2 and 0
+violations, and its memory peaked at 41.5 GB. The ECO stage found one setup
+and five hold misses on the extracted routed block::
+
+    eco: setup at ss worst -14.0 ps, total -14.0 ps; hold at ff worst -4.3 ps, total -9.1 ps; hold at ss worst -2.1 ps
+    eco: setup swap round 0, 9 cells faster, setup at ss 5.3 ps, hold -4.3 ps
+    eco: hold swap round 0, 5 cells slower, setup at ss 5.3 ps, hold 1.1 ps
+    eco: 14 threshold-voltage swaps, setup at ss 5.3 ps, hold 1.1 ps; written as build/tlr/eco.odb without routing
+
+The sign-off command inside ``make signoff`` (``-j 4 --record``) ended::
+
+    SIGNOFF FAIL tlr (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Rebuilt failed because views/ held ``close-2``'s views. Every other check
+passed. ``tests/signoff.sh`` counted that as its one failure
+(``signoff: 10 passed, 1 failed, 11871 s``).
+
+RELEASE_RUN_PLACEHOLDER
+
+Timing by mode and corner, from the sign-off run's reports (worst slack; no
+endpoint fails, so every TNS is 0):
+
+====== ====== ========== ========
+Mode   Corner Setup      Hold
+====== ====== ========== ========
+func   SS     +5.3 ps    +1.3 ps
+func   TT     +145.5 ps  +4.1 ps
+func   FF     +192.4 ps  +1.1 ps
+shift  SS     +704.8 ps  +1.3 ps
+shift  TT     +772.2 ps  +4.1 ps
+shift  FF     +809.9 ps  +1.1 ps
+====== ====== ========== ========
+
+The worst setup path at SS runs from ``u_egress/tx_data[58]`` to
+``u_egress/tx_crc_field[14]``. The worst hold is the scan-input path from
+``scan_in[14]`` to ``u_ingress/in_seq[4]`` at SS and TT, and the path from
+``u_ahb/tbl_wdata[18]`` to the write-data pin of lookup B's partition-table
+macro at FF. Port-register skew of ``clk`` at SS is 26.4 ps against 45.7,
+and 0 of 90,666 signal nets are open or shorted. The worst slew is 301.7 ps
+against 320 and the worst load 18.6 fF against 23.0. IR (sign-off, 1x):
+VDD 2.03%, VSS 1.75% against 2.4%, both at ``clkbuf_5_10_0_clk_regs``.
+
+Our own scripts (``tests/signoff.sh``), on the final database:
+
+================== ====== =====================================================
+Script             Result Figures
+================== ====== =====================================================
+xcheck             pass   456 core and 167 fabric edges checked
+clock_skew         pass   57.3 ps at SS (insertion 418.2 to 475.5 ps, mean
+                          445.5), 45.6 at TT (305.7 to 351.3), 39.1 at FF
+                          (241.4 to 280.5) against 80
+slvt_share         pass   12.7% of 89,224 cells, limit 28%
+utilization        pass   46.52% of the core (16,221.3 um2 of cells)
+macro_power        pass   22.000 mW in the macros on sign-off's power table
+ir                 pass   VDD 2.54%, VSS 2.18% at 1.25 times the power-virus
+                          power against 3%, both at ``clkbuf_5_10_0_clk_regs``
+                          (estimates, typical-only SRAM models)
+own_faults         pass   each of our checks fails on its bad input
+scan_shift         pass   16 of 16 chains
+handoff            pass   views written and read back, 447 s
+================== ====== =====================================================
+
+Sign-off's figures: 89,224 cells, 16,221 um2 of cells, 918.9 mm of wire,
+1,104,971 vias, 72.49 mW at TT on the power-virus run; 48,019 DRC markers in
+the 15 rules that stock blocks break too (94 of 470 windows), none in the
+judged rules; LVS clean. The mutation check left the four survivors of
+runs/bench.rst.
+
+
 Sign-off run of close-2
 =======================
 

@@ -1,0 +1,77 @@
+Repeatability of the flow
+=========================
+
+Sign-off's rebuilt check compares the committed LEF abstract and Liberty
+models with the ones that ``make handoff`` writes from the run's own final
+database, and lets Liberty figures differ by 1% or 0.5 ps at most. A
+``make signoff`` from a clean checkout can therefore only pass if every
+stage gives the same result as the run whose views were committed. The
+``make signoff`` of ``close-2`` failed that check alone, against the views
+of ``close-1``: 5,245 to 5,460 entries differed in each model, for example
+the ``clk`` pin capacitance (12.956 against 12.815 fF at FF).
+
+Where the runs parted
+---------------------
+
+Both runs started from an empty build folder, and their stage checksums
+(``build/tlr/NAME.sha256``, the hash of each stage's inputs) were the same
+up to the clock tree. The databases agreed bit for bit up to the scan
+stitch and differed from the clock tree stage on. The two tree logs differ
+in two lines only, at the end of the stage::
+
+    close-1: [INFO DPL-0020] Mirrored 32743 instances
+    close-2: [INFO DPL-0020] Mirrored 32742 instances
+
+We ran the tree stage twice more from ``close-2``'s ``scan_stitch.odb``,
+writing the database before detailed placement and before mirroring. Both
+copies agreed at both points, and then mirrored 32,744 and 32,742
+instances. Six fresh sessions that read the database from before mirroring
+and ran ``optimize_mirroring`` at once, three of them with address-space
+randomisation off, all mirrored 32,743. The mirroring result depends on
+what the session did before it (repair with several threads), not on its
+input.
+
+The fix
+-------
+
+The tree stage now writes its database after detailed placement, and
+``flow/mirror.tcl`` mirrors it in a session of its own (commit 7094aa0).
+The placement stage keeps its own mirroring, whose database was the same
+in ``close-1`` and ``close-2``.
+
+Check
+-----
+
+``close-3`` (``make signoff``) and ``close-4`` (``make grt``) ran side by
+side from two clean clones of commit b81047d, both with the make default of
+four threads, into empty build folders. Their databases compare as follows:
+
+================== ================================================
+Stage database     ``close-3`` against ``close-4``
+================== ================================================
+``synth.v``        same but for the clone's path in ``src`` attributes
+``floorplan.odb``  identical
+``scan_swap.odb``  identical
+``pdn.odb``        identical
+``place.odb``      identical (and identical to ``close-2``'s)
+``ir_fix.odb``     identical
+``scan_stitch.odb`` identical
+``cts.odb``        identical
+``ir_clock.odb``   identical
+``trim.odb``       identical
+``global_route.odb`` files differ, DEF and route guides identical
+================== ================================================
+
+The global-route database also differed as a file when we ran that stage
+again from ``close-2``'s own ``cts.odb``, with a log equal to ``close-2``'s
+but for run times, while the DEF and the guides written from the two
+databases were identical. We did not find which stored field differs.
+
+What was not checked
+--------------------
+
+Detailed routing, the ECO, the finish stage and the views were not run
+twice. The router needs about 41 GB of the machine's 47, so two routes
+cannot run side by side, and a second full run takes another four hours.
+Until one has run, a clean ``make signoff`` is expected, not shown, to
+rebuild the committed views.
