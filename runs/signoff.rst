@@ -47,7 +47,15 @@ Rebuilt failed because views/ held ``close-2``'s views. Every other check
 passed. ``tests/signoff.sh`` counted that as its one failure
 (``signoff: 10 passed, 1 failed, 11871 s``).
 
-RELEASE_RUN_PLACEHOLDER
+With ``close-3``'s views and runs/signoff.csv committed (commit e786c15),
+``signoff run signoff/tlr.toml -j 7 --release --out build/signoff_release``
+ran on the same build folder from a clone of that commit, from 12:40 to
+13:27 UTC, and ended::
+
+    SIGNOFF PASS tlr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with rebuilt 4 of 4 and the record check 27 of 27 against ``close-3``'s own
+figures. This is the release run of release 1.1.
 
 Timing by mode and corner, from the sign-off run's reports (worst slack; no
 endpoint fails, so every TNS is 0):

@@ -12,45 +12,51 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the released block, run `close-2`, drawn from its GDS
+The picture is the released block, run `close-3`, drawn from its GDS
 (`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
 amber, M6 magenta and M7 cyan, each over the one below, with the supply
 straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: release 1.0, signed off (`SIGNOFF PASS`), with one own-script
-miss.** Run `close-2` is `make signoff` in a fresh clone with an empty build
-folder (commits 1089791 and 325124a, the ECO stage onward at the second;
-runs/signoff.rst). Its stages took 3.7 hours, with the router uncapped:
-zero router violations in seven passes, a timing ECO of 29
-threshold-voltage swaps with no new routing, DRC clean in the judged rules,
-LVS clean, setup met at every corner (+8.7 ps at SS in func), hold met in
-both modes (+1.3 ps at FF), slew and load clean at every corner, core clock
-skew 56.7 ps at SS. The sign-off command inside `make signoff` failed only on
-rebuilt, since views/ still held the previous run's views; with `close-2`'s
-views committed (commit 6bd3aa1), `signoff run signoff/tlr.toml --release`
-on the same build ended `SIGNOFF PASS`, 30 checks passed. Our own scripts
-pass except utilization: 47.02% of the core against 46% +/- 1 (What is
-open). Of the deck's markers in rules that sign-off does not judge, the
-LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of the scan flop
-`SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4 markers come
-from the router's via onto its CLK pin (runs/scan_flop_drc.rst).
+**Status: release 1.1, signed off (`SIGNOFF PASS`).** Run `close-3` is
+`make signoff` in a fresh clone of commit b81047d with an empty build
+folder, run once without a stop (runs/signoff.rst). It took 3.3 hours with
+the router uncapped, the sign-off command included: zero router violations
+in eight passes, a timing ECO of 14 threshold-voltage swaps with no new
+routing, DRC clean in the judged rules, LVS clean, setup met at every
+corner (+5.3 ps at SS in func), hold met in both modes (+1.1 ps at FF), slew
+and load clean at every corner, core clock skew 57.3 ps at SS. All our
+scripts pass, utilization at 46.52%. The sign-off command inside
+`make signoff` failed only on rebuilt, since views/ still held `close-2`'s
+views. With `close-3`'s views committed (commit e786c15), `signoff run
+signoff/tlr.toml --release` on the same build ended `SIGNOFF PASS`, 30
+checks passed, rebuilt and record included. Of the deck's markers in rules that sign-off
+does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
+the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
+markers come from the router's via onto its CLK pin
+(runs/scan_flop_drc.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6bd3aa1's flow and views, signed off by the release
-run of `close-2`, with its records in the tagged commit `v1.0`.
+Release 1.1 is commit b81047d's flow with `close-3`'s views, signed off by
+the release run of `close-3`, with its records in the tagged commit `v1.1`.
+Against release 1.0 (tag `v1.0`, run `close-2`) it puts the IR fix stages
+into the main chain, repairs hold with the kit's delay cells (4,520 hold
+buffers down to 1,573, utilization 47.02% down to 46.52%) and mirrors the
+tree's cells in a session of its own, which made the stages up to global
+routing repeat exactly (runs/repeat.rst).
 
 Closed: function, bench, coverage and mutants; equivalence of RTL, netlist
 and layout; every routing, DRC, LVS, timing, electrical, clock, IR, power and
-SDC check of the sign-off command at the release bars; core clock skew,
-scan shift through every chain, SLVT share, macro power and the four-state
+SDC check of the sign-off command; core clock skew, scan shift through
+every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): utilization 0.02 points over its band, the IR
-fix stages outside the main chain, the repeatability of a fresh run's views,
-the router's memory, and the four mutant survivors.
+Open (section What is open): a clean `make signoff` ending `SIGNOFF PASS`
+by itself, which needs the routing and later stages shown to repeat; the IR
+fix stages, which do not reach the power virus's hot spot; the router's
+memory; and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -66,65 +72,62 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +8.7 ps at SS in func, TNS 0 (+140.8 at TT, +190.1 at FF) | `close-2` |
-| Hold at FF | met | sign-off: +1.3 ps at FF, +4.4 at TT, +13.4 at SS, in both modes | `close-2` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.3 ps at SS in func, TNS 0 (+145.5 at TT, +192.4 at FF) | `close-3` |
+| Hold at FF | met | sign-off: +1.1 ps at FF, +4.1 at TT, +1.3 at SS, in both modes | `close-3` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 93,399 cells and 10 macros routed (window depth 6) | `close-2` |
-| Utilization at the outline | 46% | 47.02% of the core (`tests/utilization.tcl` fails: band 46% +/- 1) | `close-2` |
-| SLVT share | at most 28% of cells | 12.2% of 93,399 cells (`tests/slvt_share.tcl`) | `close-2` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-2` |
-| Core clock skew | 80 ps | 56.7 ps at SS, 42.8 at TT, 45.3 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.1 to 474.8 ps at SS | `close-2` |
-| Power on the power virus | -- | 73.99 mW at TT (sign-off's power check) | `close-2` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-2` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.19% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-2` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-1` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,224 cells and 10 macros routed (window depth 6) | `close-3` |
+| Utilization at the outline | 46% | 46.52% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-3` |
+| SLVT share | at most 28% of cells | 12.7% of 89,224 cells (`tests/slvt_share.tcl`) | `close-3` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-3` |
+| Core clock skew | 80 ps | 57.3 ps at SS, 45.6 at TT, 39.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.2 to 475.5 ps at SS | `close-3` |
+| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-3` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-3` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.18% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-3` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-3` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
-also on an activity estimate, so they are estimates. `make ci` passed 7 of 7
-checks in a clean clone with an empty HOME (commit 6bd3aa1) in 683 s, at
-the lowest priority beside two sign-off runs: the flow to global placement
-took 586 s, the early sign-off run 83 s and the floorplan check 14 s, with
-the function checks (300 s), the four-state simulation (8 s), the
-window-depth simulations (285 s) and the CRC equivalence proof with its
-fault (32 s) beside them.
+also on the specification's macro power, so they are estimates. `make ci`
+passed 7 of 7 checks in a clean clone with an empty HOME (commit 3517584) in
+566 s, at the lowest priority beside the release run: the flow to global
+placement took 466 s, the early sign-off run 86 s and the floorplan check
+14 s, with the function checks (232 s), the four-state simulation (8 s), the
+window-depth simulations (230 s) and the CRC equivalence proof with its
+fault (30 s) beside them.
 
 ## What is open
 
-- Utilization: 47.02% of the core in `close-2` against the target of 46%
-  +/- 1 (`tests/utilization.tcl` fails). The block has 93,399 cells, 773 more
-  than `close-1` (46.84%): the load margin of 30% at global route and its
-  second repair added 304 buffers, and hold repair 468 more. Cutting cells to
-  meet it is not done; the next pass looks at the hold buffers (below).
-
-- IR hot-spot fixes: the drop on the power-virus power is within the limit
-  (`close-2`: VDD 2.54%, VSS 2.19% at 1.25x, one hot spot at the east
-  corner of a partition-table macro, runs/ir_fix.rst). The fix stages `ir_fix` (straps and via stacks after placement)
-  and `ir_clock` (clock buffers out of the hot tiles after the tree) exist
-  and were measured on copies of `route-5`'s and `route-6`'s databases
-  (runs/ir_fix.rst, estimates), but the main chain does not read their
-  databases, so there is no before-and-after record with timing on a
-  routed, fixed block.
-- Repeatability: `close-1` and `close-2` ran the same stages up to the
-  clock tree, yet their global routes before repair differ slightly
-  (1,118,016 and 1,118,025 um of wire); where the two first differ was not
-  traced. A fresh run may therefore write views that differ from those in
-  views/, which sign-off's rebuilt check would then fail until they are
-  committed again.
+- A clean `make signoff` ending `SIGNOFF PASS` by itself. Sign-off's
+  rebuilt check needs the views that a run writes to equal the committed
+  ones, so the flow must repeat exactly. Up to global routing it now does:
+  `close-3` and `close-4`, from two clean clones, wrote identical databases
+  (the global route equal in DEF and guides), runs/repeat.rst. Detailed
+  routing, the ECO, the finish and the views have not been run twice, since
+  a second routing takes 80 minutes and 41 GB and cannot run beside the
+  first. Until that run, a clean `make signoff` at the landed main is
+  expected, not shown, to pass.
+- IR hot-spot fixes: the fix stages run in the main chain, but they place
+  their straps and move tree buffers by drop maps drawn with the activity
+  estimate, and on `close-3` neither map marked the power virus's hot spot,
+  the register-tree buffer `clkbuf_5_10_0_clk_regs` in the macro zone. Its
+  drop is unchanged from `close-2` (VDD 2.54%, VSS 2.18% at 1.25x, within
+  3%). Setup at SS and hold at SS and FF are lower than in `close-2`, all
+  met, in a run that changed hold repair as well (runs/ir_fix.rst).
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
-  pass and peaks at 41.4 GB, whatever the thread count or allocator
+  pass and peaks at 41.5 GB, whatever the thread count or allocator
   setting (runs/route.rst, section Router memory); what it keeps is inside
   the router. Routing must run alone on this machine.
 - Hold buffers: all lie on paths from input ports or on scan-shift paths,
-  most on the ingress registers behind `rx_*` (runs/hold.rst, from
-  `close-1`); their cause is the ports' minimum budget.
-- Size: the block is about 85% over the planned 50,000 instances. The
+  most on the ingress registers behind `rx_*` (runs/hold.rst); their cause
+  is the ports' minimum budget.
+- Size: the block is about 78% over the planned 50,000 instances. The
   12-beat hold buffer that the rate needs is the main cause; the window depth
   is already at the lowest value of its range (runs/synthesis.rst).
-- Mutants: four survivors stay listed with their reasons (runs/bench.rst).
+- Mutants: four survivors stay listed; none shows at the ports or registers
+  in a legal run of bench length (runs/bench.rst).
 
 ## Using the repository
 
