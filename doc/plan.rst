@@ -585,8 +585,11 @@ rail.
 
 On a copy of ``route-5`` the two steps lower the worst drop from 2.11% to
 1.75% on VDD and from 2.56% to 1.76% on VSS at 1.25 times the power-virus power
-(estimate, run ``ir-fix-route-5``). Their effect on timing is not known
-until a design with them is routed.
+(estimate, run ``ir-fix-route-5``). Both stages are part of the main flow.
+In ``close-3``, the first routed block with them, the maps of the activity
+estimate did not mark the power virus's worst point, a register-tree buffer
+in the macro zone, so its drop stayed at 2.54% (VDD) and 2.18% (VSS), and
+timing stayed met at every corner (runs/ir_fix.rst).
 
 The limit, ``ir_drop_pct`` = 2.4 in the locked limits, is the
 specification's 3% at 1.25 times the power-virus power, for this block,
