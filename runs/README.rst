@@ -46,7 +46,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``route-memory``              detailed   --          --        --      --       --     --         --
 ``close-2``                   detailed   +8.7 ps     0         +1.3    0        0      93,399     47.0% of the core
 ``close-3``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
-``close-4``                   global rt. --          --        --      0        n/r    --         --
+``close-4``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -57,7 +57,8 @@ sign-off's (DRC: the router's violations; ``route-5`` had one routing pass),
 ``route-6`` and the ``close`` runs sign-off's, with no pass cap
 (``close-1`` to ``close-3``: hold at FF in both modes; ``close-2`` and
 ``close-3`` after the ECO stage's threshold-voltage swaps). ``close-4``
-repeated ``close-3`` up to global routing to compare the databases.
+repeated ``close-3`` through the views in a second clone, and its final
+database is identical, so its figures are ``close-3``'s.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst

@@ -67,11 +67,24 @@ again from ``close-2``'s own ``cts.odb``, with a log equal to ``close-2``'s
 but for run times, while the DEF and the guides written from the two
 databases were identical. We did not find which stored field differs.
 
+The rest of the flow
+--------------------
+
+Once ``close-3`` had finished, ``close-4`` ran ``make handoff`` in its own
+clone, from its own global route: detailed routing (the same eight passes,
+32,353 down to 0 violations), the ECO (the same 14 swaps), the finish and
+the views. ``route.odb``, ``eco.odb``, ``final.odb`` and ``final.def`` are
+identical to ``close-3``'s, and so are the netlist, the SDC, the LEF
+abstract and the three Liberty models, which are therefore byte for byte
+the ones in views/. Only ``final.gds`` differs as a file; its cells and
+shapes come from the same database.
+
 What was not checked
 --------------------
 
-Detailed routing, the ECO, the finish stage and the views were not run
-twice. The router needs about 41 GB of the machine's 47, so two routes
-cannot run side by side, and a second full run takes another four hours.
-Until one has run, a clean ``make signoff`` is expected, not shown, to
-rebuild the committed views.
+``close-4`` did not run the sign-off command itself. Its views equal the
+committed ones, and the release run of ``close-3`` on an identical final
+database ended ``SIGNOFF PASS``, so a clean ``make signoff`` at the landed
+main is expected to pass, but no single such run has yet been seen to end
+with ``SIGNOFF PASS``. We did not look into which bytes of the two GDS files
+differ.

@@ -53,8 +53,8 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): a clean `make signoff` ending `SIGNOFF PASS`
-by itself, which needs the routing and later stages shown to repeat; the IR
+Open (section What is open): one clean `make signoff` ending `SIGNOFF PASS`
+by itself (the flow now repeats exactly, runs/repeat.rst); the IR
 fix stages, which do not reach the power virus's hot spot; the router's
 memory; and the four mutant survivors.
 
@@ -100,15 +100,12 @@ fault (30 s) beside them.
 
 ## What is open
 
-- A clean `make signoff` ending `SIGNOFF PASS` by itself. Sign-off's
-  rebuilt check needs the views that a run writes to equal the committed
-  ones, so the flow must repeat exactly. Up to global routing it now does:
-  `close-3` and `close-4`, from two clean clones, wrote identical databases
-  (the global route equal in DEF and guides), runs/repeat.rst. Detailed
-  routing, the ECO, the finish and the views have not been run twice, since
-  a second routing takes 80 minutes and 41 GB and cannot run beside the
-  first. Until that run, a clean `make signoff` at the landed main is
-  expected, not shown, to pass.
+- A clean `make signoff` ending `SIGNOFF PASS` by itself has not been run.
+  The flow now repeats: `close-4`, a second clean clone of b81047d, wrote
+  routed, ECO and final databases and views identical to `close-3`'s, so
+  its views equal the committed ones (runs/repeat.rst). The sign-off
+  command ran on `close-3`'s build, not inside a run that began with the
+  committed views.
 - IR hot-spot fixes: the fix stages run in the main chain, but they place
   their straps and move tree buffers by drop maps drawn with the activity
   estimate, and on `close-3` neither map marked the power virus's hot spot,
