@@ -131,6 +131,20 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/tlr/congestion_repair.rpt
+
+# The load repair and the legalisation after hold repair move cells and
+# wires: in the run that brought this step in, repair left hold at +8.0 ps
+# and the same database read -8.5 ps at FF after them, on a path between
+# registers. Hold alone is repaired once more on the routes as they now
+# stand, with the same margins, and legalised again.
+estimate_parasitics -global_routing
+puts [format "grt: hold after load repair and legalisation %.1f ps" [sta::worst_slack -min]]
+port_minimum_budgets $port_hold_margin
+with_delay_cells {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin}
+port_minimum_budgets 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/tlr/congestion_hold.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

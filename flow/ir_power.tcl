@@ -66,7 +66,61 @@ foreach sta_inst [sta::network_leaf_instances] {
 if {$cell_watts <= 0.0 || $macros != 10} {
   error "IR power: cells draw [expr {1e3 * $cell_watts}] mW and $macros of the ten macros were found"
 }
-set scale [expr {($target_mw * 1e-3 - $macro_watts) / $cell_watts}]
+
+# free-running clock tree
+# The clocks run in every cycle of the power virus, so the buffers and
+# inverters between a clock port and the first clock gate, register or macro
+# draw what the estimate computes for them, and only the rest of the cells,
+# whose power follows the data and the gates' enables, is scaled to the
+# target. Scaling the whole table instead took the free-running tree down by
+# the same factor as the gated trees, which the estimate runs at the full
+# clock rate although their enables are rarely on.
+set tree_watts 0.0
+set tree {}
+set frontier {}
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "IR power: no clock port $port"
+  }
+  lappend frontier [$bterm getNet]
+}
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $tree [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      continue
+    }
+    dict set tree [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+foreach name [dict keys $tree] {
+  set tree_watts [expr {$tree_watts + [tcl::mathop::+ {*}[dict get $power_of $name]]}]
+}
+set scale [expr {($target_mw * 1e-3 - $macro_watts - $tree_watts) / ($cell_watts - $tree_watts)}]
+if {$scale <= 0.0} {
+  error [format "IR power: macros %.1f mW and the free-running clock tree %.1f mW leave nothing of the target of %.1f mW for the other cells" \
+    [expr {1e3 * $macro_watts}] [expr {1e3 * $tree_watts}] $target_mw]
+}
+foreach name $names {
+  if {![dict exists $macro_mw [dict get $cell_of $name]] && ![dict exists $tree $name]} {
+    dict set power_of $name [lmap watts [dict get $power_of $name] {expr {$watts * $scale}}]
+  }
+}
 
 # unbuffered nets
 # Before the clock tree is built, a clock gate can drive a thousand flops on
@@ -113,22 +167,22 @@ foreach sta_inst [sta::network_leaf_instances] {
 set table [open $output/estimate.tsv w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach name $names {
-  set factor [expr {[dict exists $macro_mw [dict get $cell_of $name]] ? 1.0 : $scale}]
-  set power [lmap watts [dict get $power_of $name] {expr {$watts * $factor}}]
+  set power [dict get $power_of $name]
   puts $table [join [list [string map {\\ {}} $name] [dict get $cell_of $name] {*}$power [tcl::mathop::+ {*}$power]] \t]
 }
 close $table
 
 puts "IR power: estimate, activity $activity on every net, scaled to $target_mw mW in all"
-puts [format "IR power: cells %.1f mW (%.1f mW before scaling by %.3f), macros %.1f mW, total %.1f mW at TT" \
-  [expr {1e3 * $cell_watts * $scale}] [expr {1e3 * $cell_watts}] $scale [expr {1e3 * $macro_watts}] \
-  [expr {1e3 * ($cell_watts * $scale + $macro_watts)}]]
+puts [format "IR power: free-running clock tree %d cells %.2f mW, not scaled" [dict size $tree] [expr {1e3 * $tree_watts}]]
+puts [format "IR power: other cells %.1f mW (%.1f mW before scaling by %.3f), macros %.1f mW, total %.1f mW at TT" \
+  [expr {1e3 * ($cell_watts - $tree_watts) * $scale}] [expr {1e3 * ($cell_watts - $tree_watts)}] $scale [expr {1e3 * $macro_watts}] \
+  [expr {1e3 * (($cell_watts - $tree_watts) * $scale + $tree_watts + $macro_watts)}]]
 if {[llength $spread_drivers] > 0} {
   set named [join [lrange $spread_drivers 0 2] ", "]
   if {[llength $spread_drivers] > 3} {
     append named " and [expr {[llength $spread_drivers] - 3}] more"
   }
   puts [format "IR power: %.2f mW of switching spread from %d drivers over their loads: %s" \
-    [expr {1e3 * $spread_watts * $scale}] [llength $spread_drivers] $named]
+    [expr {1e3 * $spread_watts}] [llength $spread_drivers] $named]
 }
 puts "IR power: $output/estimate.tsv"
