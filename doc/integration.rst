@@ -276,15 +276,15 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-3`` (runs/signoff.rst; views/ holds its models), the
+From run ``close-6`` (runs/signoff.rst; views/ holds its models), the
 models give:
 
 ====== =========== =========== ============ ============
 Corner clk latency clk to out  hclk latency hclk to out
 ====== =========== =========== ============ ============
-SS     476.1 ps    707.8 ps    67.4 ps      203.9 ps
-TT     347.0 ps    517.3 ps    48.8 ps      142.5 ps
-FF     277.5 ps    411.4 ps    39.1 ps      108.4 ps
+SS     478.8 ps    707.9 ps    67.3 ps      203.9 ps
+TT     352.1 ps    516.1 ps    48.6 ps      142.5 ps
+FF     285.0 ps    411.2 ps    38.8 ps      109.1 ps
 ====== =========== =========== ============ ============
 
 The latency is each model's largest clock-tree path

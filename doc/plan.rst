@@ -581,7 +581,14 @@ rail.
 - After the clock tree (stage ``ir_clock``), tree buffers within 2 um of a
   cell at 90% of the worst drop move to the nearest free sites outside,
   but never onto a rail end that reaches past the last M5 strap of its net.
-  About 5% of the tree moves, a few um each.
+  A few buffers move, a few um each.
+
+The maps come from an activity estimate, since the bench's power-virus power
+exists only for the final netlist. The free-running clock tree, which runs
+in every cycle of the power virus, keeps the power that the estimate
+computes for it, and only the other cells are scaled to the estimated
+total; with that, the tree map's worst point on both rails is the power
+virus's worst point of the routed block (runs/ir_fix.rst).
 
 On a copy of ``route-5`` the two steps lower the worst drop from 2.11% to
 1.75% on VDD and from 2.56% to 1.76% on VSS at 1.25 times the power-virus power

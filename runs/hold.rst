@@ -92,3 +92,36 @@ database (1,573 buffers in 1,100 chains) has the same classes as
 ``close-1``'s: 1,043 ingress data pins behind the ``rx_*`` ports, 79 logic
 inputs in ``u_ahb`` and 14 scan inputs. The router reached zero violations
 in eight passes, so the delay cells left no pin-access fault behind.
+
+Hold after the last legalisation of global routing (``close-6``)
+----------------------------------------------------------------
+
+The global-route stage repairs setup and hold on the global routes, then
+repairs slew and load once more and legalises the cells that both repairs
+added. In the first global route of the new IR estimate (runs/ir_fix.rst,
+section The free-running tree in the estimate) hold repair ended at
++8.0 ps, its margin, and the stage's final report read -8.5 ps at FF::
+
+    [INFO RSZ-0046] Found 1061 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 957 hold buffers.
+    worst slack min -8.5
+    tns min -14.3
+
+on the path from ``u_ingress/in_data[774]`` to ``u_ingress/entry_data[9990]``,
+the endpoint that ``close-3`` left at -1.7 ps at the same point and that its
+ECO stage mended by swapping the launching flop. The second load repair
+(41 buffers in 24 nets) and the legalisation after it moved cells and
+routes that the hold repair had timed. Since commit fd50e3c the stage
+therefore repairs hold alone once more after them, with the same margins,
+and legalises again. On the same database::
+
+    grt: hold after load repair and legalisation -8.5 ps
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    worst slack max 15.9
+    worst slack min 8.0
+    tns min 0.0
+
+The whole stage took 1,485 s in ``close-6`` and 1,228 s in ``close-3``,
+each with other jobs beside it at times, so the step's own cost was not
+measured apart.

@@ -359,9 +359,134 @@ the differences are not the fix's alone. The worst hold at SS is now the
 scan-input path from ``scan_in[14]`` to ``u_ingress/in_seq[4]`` (+1.3 ps),
 and the ECO stage aims hold at 1 ps.
 
-The map of ``close-3`` (doc/images/ir_release.png, ``make ir``):
+The map of ``close-3`` (doc/images/ir_close3.png, ``make ir``):
+
+.. image:: ../doc/images/ir_close3.png
+
+The free-running tree in the estimate
+------------------------------------
+
+Why the tree map missed the hot spot: the estimate runs every net at an
+activity of 0.5 and every clock net at the full clock rate, gated ones
+included, and then scales the whole table down to 80 mW (by 0.396 on
+``close-3``'s tree database, from 146.2 mW). In the power virus no table
+is written and the window's gates open only for their entries, so the gated
+trees are mostly still, while the free-running tree between the clock ports
+and the first gate, register or macro runs in every cycle. The common scale
+therefore took the free-running buffers down by the same factor as the
+gated ones. Per instance, against the power table of ``close-3``'s
+sign-off run (routed, power virus)::
+
+    clkbuf_5_10_0_clk_regs   estimate 4.40 uW   power virus 18.49 uW
+    register-tree buffers    power virus 4 to 6 times the estimate
+    all clock buffers        estimate 11.65 mW  power virus 9.29 mW in all
+
+Since commit fd50e3c, ``flow/ir_power.tcl`` walks the free-running tree
+from ``clk`` and ``hclk`` through buffers and inverters, keeps the power
+that it computes for those cells, and scales only the rest to the target.
+On ``close-3``'s tree database (``cts.odb``, scratch folder, the same
+figures as the stage would take)::
+
+    IR power: free-running clock tree 733 cells 4.30 mW, not scaled
+    IR power: other cells 53.5 mW (141.9 mW before scaling by 0.377), macros 22.2 mW, total 80.0 mW at TT
+
+=================== ============================ ============================
+Tree map            VDD worst (mV), where        VSS worst (mV), where
+=================== ============================ ============================
+old estimate        10.90 ``u_ahb/_0882_``       11.62 edge cell at
+                    (10.6, 59.7); the buffer     (99.9, 44.3); the buffer
+                    82% of it, rank 708          67% of it, rank 634
+new estimate        14.70 ``clkbuf_5_10_0_``     12.56 ``clkbuf_5_10_0_``
+                    ``clk_regs`` (46.7, 42.9)    ``clk_regs`` (46.7, 43.2)
+routed, power virus 17.77 at that buffer         15.28 at that buffer
+(``close-3``)
+=================== ============================ ============================
+
+Over the 92,436 instances that both maps hold, the correlation of the
+tree map's drop with the routed power-virus map rose from 0.572 to 0.591 on
+VDD and from 0.341 to 0.356 on VSS, and the share of the power-virus map's
+worst 1% that the tree map also puts in its worst 1% from 65% to 70% (VDD)
+and from 4% to 13% (VSS). The estimate is still an estimate away from the
+worst point; what changed is that its worst point is now the power virus's.
+
+With the new estimate the clock step, on the same database, blocks 18 hot
+tiles and moves 4 of 5,280 tree buffers, ``clkbuf_5_10_0_clk_regs`` among
+them, by 2.9 um on average (it moved 130 with the old estimate)::
+
+    IR fix: VDD worst 14.70 mV, 19 cells at 80% of it or more
+    IR fix: VSS worst 12.56 mV, 44 cells at 80% of it or more
+    IR fix: 4 of 5280 clock buffers stand in 18 hot tiles, 99 tiles on bare rail ends are kept free
+    IR fix: clock buffers moved 2.9 um on average, 3.2 um at most
+
+and the tree map after it reads VDD 13.19 mV at ``clock_pad_76`` (22.4,
+92.6), at the north edge of the macro zone, and VSS 11.29 mV at (100.3,
+44.3). The straps step is unchanged: on the placed database no tree exists
+yet, the walk finds no cell, and ``ir_fix.odb``, ``scan_stitch.odb`` and
+``cts.odb`` came out byte-identical to ``close-3``'s.
+
+``flow/ir_power.tcl`` stops when the macros and the free-running tree leave
+nothing of the target for the other cells; seen once with a target of
+25 mW on that database::
+
+    Error: ir_power.tcl, 118 IR power: macros 22.2 mW and the free-running clock tree 4.3 mW leave nothing of the target of 25.0 mW for the other cells
+
+With the new estimate in the main chain (``close-6``)
+----------------------------------------------------
+
+``close-6`` is commit fd50e3c (the new estimate and the global-route hold
+step of runs/hold.rst) built in a fresh clone with an empty build folder
+(runs/signoff.rst). Up to the tree its databases are byte-identical to
+``close-5``'s; the clock step moved the 4 buffers of the section above,
+``clkbuf_5_10_0_clk_regs`` 3.2 um south among them. On the routed block, at
+1.25 times the power of the bench's power-virus run (``make ir`` on each
+run's final database with its own sign-off power table), before (``close-5``,
+whose clock step worked from the old estimate and left that buffer in place)
+and after::
+
+    close-5  VDD  17.77 mV  2.54%  (46.7, 42.9)  clkbuf_5_10_0_clk_regs
+    close-5  VSS  15.28 mV  2.18%  (46.7, 43.2)  clkbuf_5_10_0_clk_regs
+    close-6  VDD  12.49 mV  1.78%  (22.6, 92.6)  u_lookup_a/g_bank[0].u_route/clkbuf_sram_u_lookup_a_g_bank_0_.u_route_u_macro3210
+    close-6  VSS  10.95 mV  1.56%  (80.3, 92.3)  u_lookup_b/g_bank[1].u_route/clkbuf_sram_u_lookup_b_g_bank_1_.u_route_u_macro3216
+
+At its new place ``clkbuf_5_10_0_clk_regs`` drops 5.75 mV (VDD) and
+5.56 mV (VSS), against 17.77 and 15.28 mV before. Sign-off's ir check
+read 1.43% at 1x (was 2.03%) against 2.4%. The hot spots of the new map
+(``flow/ir_hotspots.py``, tiles of 8 um within 90% of each rail's worst)
+are the BUFx12 drivers of the route banks' and partition tables' clock
+pins along the north edge of the macro zone, 37 to 48 um from the nearest
+bump of their net, in tiles at 0.4 to 0.8 times the die's average power
+density: the grid's reach there, not the load, sets their drop::
+
+    VDD: worst 12.49 mV (1.78%), 2 spots of 8 um tiles within 90% of it
+    VSS: worst 10.95 mV (1.56%), 3 spots of 8 um tiles within 90% of it
+
+The map of ``close-6`` (doc/images/ir_release.png, ``flow/ir_map.py``):
 
 .. image:: ../doc/images/ir_release.png
+
+Timing before and after, from the sign-off runs of ``close-5`` (``make
+signoff``) and ``close-6`` (the release run); worst slack, no endpoint fails,
+so every TNS is 0:
+
+====== ====== ============ ============ ============ ============
+Mode   Corner Setup before Setup after  Hold before  Hold after
+====== ====== ============ ============ ============ ============
+func   SS     +5.3 ps      +5.2 ps      +1.3 ps      +10.8 ps
+func   TT     +145.5 ps    +135.7 ps    +4.1 ps      +5.7 ps
+func   FF     +192.4 ps    +185.9 ps    +1.1 ps      +1.6 ps
+shift  SS     +704.8 ps    +699.7 ps    +1.3 ps      +10.8 ps
+shift  TT     +772.2 ps    +768.5 ps    +4.1 ps      +5.7 ps
+shift  FF     +809.9 ps    +807.5 ps    +1.1 ps      +1.6 ps
+====== ====== ============ ============ ============ ============
+
+Hold is better at every corner. Setup is met everywhere but lower after the
+change at every corner: by 0.1 ps at SS in func, the binding corner, and by
+up to 9.8 ps at TT, so the record does not show timing "no worse" for
+setup. The run also carries the global-route hold step, so the differences
+are not the IR change's alone. Core clock skew (tests/clock_skew.tcl) rose
+from 57.3 to 62.4 ps at SS (insertion 420.9 to 483.3 ps), 48.3 at TT and
+41.1 at FF, within 80; port-register skew from 26.4 to 29.5 ps against 45.7.
+The figures rest on the typical-only SRAM models and are estimates.
 
 What the fix costs
 ------------------
@@ -394,8 +519,13 @@ count, clk or unit in the inputs``.
 What was not checked
 --------------------
 
-- Timing with the fix was measured once, on ``close-3``, together with
-  other changes of that run (section In the main chain).
+- Timing with the fix was measured on ``close-3`` and on ``close-6``, each
+  together with other changes of that run (sections In the main chain and
+  With the new estimate in the main chain).
+- ``close-6`` was signed off by a release run on its build, not by one
+  clean ``make signoff``: its detailed routing was killed once by the
+  machine's out-of-memory killer and ran again from the kept global route
+  (runs/signoff.rst).
 - In ``close-3`` the new shapes went through the router (0 violations)
   and sign-off's DRC (0 in the judged rules). They keep the grid's widths,
   track grid and via definitions, and 72 nm from other supply shapes on M6
