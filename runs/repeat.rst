@@ -79,12 +79,22 @@ abstract and the three Liberty models, which are therefore byte for byte
 the ones in views/. Only ``final.gds`` differs as a file; its cells and
 shapes come from the same database.
 
+A third clone: ``close-5``
+-------------------------
+
+``close-5``, ``make signoff`` in a fresh clone of commit 4c62261 with other
+jobs beside it (runs/signoff.rst), wrote ``ir_fix.odb``, ``cts.odb``,
+``ir_clock.odb`` and ``trim.odb`` identical to ``close-3``'s, routed in the
+same eight passes (32,353 down to 0 violations) to the same 1,104,971 vias,
+made the same 14 ECO swaps, and wrote ``final.def`` and the four views
+identical to ``close-3``'s, so its sign-off command passed rebuilt and
+ended ``SIGNOFF PASS``. Its ``route.odb`` and ``eco.odb`` differ from
+``close-3``'s as files (in size too), which ``close-4``'s did not; the DEF
+written from the final database is identical, so the difference lies in
+what the database stores beside the design, which we did not identify.
+
 What was not checked
 --------------------
 
-``close-4`` did not run the sign-off command itself. Its views equal the
-committed ones, and the release run of ``close-3`` on an identical final
-database ended ``SIGNOFF PASS``, so a clean ``make signoff`` at the landed
-main is expected to pass, but no single such run has yet been seen to end
-with ``SIGNOFF PASS``. We did not look into which bytes of the two GDS files
-differ.
+We did not look into which bytes of the GDS files, or of ``close-5``'s
+routed database, differ from ``close-3``'s.

@@ -1,3 +1,67 @@
+Sign-off run of close-5
+=======================
+
+``close-5`` is ``make signoff`` in a fresh clone of commit 4c62261 (whose
+flow files are those of b81047d, and whose views/ and runs/signoff.csv are
+``close-3``'s) with an empty build folder and the router uncapped. It ran
+once, from 15:39 to 19:37 UTC, without a stop, and ended::
+
+    SIGNOFF PASS tlr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: 11 passed, 0 failed, 14283 s
+
+so a clean ``make signoff`` of the landed main signs the block off by
+itself, with every one of our scripts passing. Record is not applicable in
+this run because ``--record`` writes runs/signoff.csv rather than
+comparing with it; the file it wrote is byte-identical to the committed
+one. Rebuilt passed 4 of 4: the views written in the run equal the
+committed views byte for byte, and so does ``final.def`` with
+``close-3``'s.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        165 s
+floorplan        13 s
+scan swap        19 s
+power grid       97 s
+placement        492 s
+IR fix, straps   404 s    a global-route trial of another clone beside it
+scan stitch      69 s     the same
+clock tree       583 s    the same
+IR fix, clock    358 s    the same
+global route     1,434 s  the same
+detailed route   6,105 s  the same global-route trial beside it for its
+                          first 30 minutes; eight passes, 0 violations
+ECO              222 s    14 threshold-voltage swaps, no routing; another
+                          clone's synthesis and placement beside it from here
+finish           249 s
+hand-off views   591 s
+sign-off         3,074 s  the command; our scripts beside and after it
+total            14,283 s 4.0 hours, ``tests/signoff.sh`` from start to end
+================ ======== ==============================================
+
+Beside this run, other clones ran the global-route trial of the IR
+estimate (runs/ir_fix.rst, section The free-running tree in the estimate)
+and then the stages of ``close-6`` up to global routing, four to eight
+threads each on the 15 cores. Every stage therefore took longer than in
+``close-3``, which ran alone (detailed routing 6,105 s against 4,814 s,
+the total 14,283 s against 11,871 s), but within the six hours. The router
+left 32,353, 4,314, 2,759, 75, 3, 3, 2 and 0 violations, as in
+``close-3``, and the ECO stage made the same 14 swaps.
+
+Every figure of the sign-off command equals ``close-3``'s: timing by mode
+and corner as in the table of the next section (setup at SS in func
++5.3 ps, hold +1.3 ps at SS and +1.1 ps at FF, TNS 0 everywhere), port-register
+skew 26.4 ps, 89,224 cells, 16,221 um2, 918.9 mm of wire, 1,104,971 vias,
+72.49 mW, IR at 1x 2.03% (VDD), DRC 0 in the judged rules with 48,019
+markers in the unjudged ones, LVS clean. Our scripts read the same as well:
+core skew 57.3 ps at SS (insertion 418.2 to 475.5 ps), 45.6 at TT, 39.1 at
+FF; IR at 1.25 times the power virus VDD 2.54%, VSS 2.18% at
+``clkbuf_5_10_0_clk_regs`` (estimates); SLVT 12.7%; utilization 46.52%;
+macro power, own faults, four-state simulation and scan shift (16 of 16)
+pass.
+
+
 Sign-off run of close-3
 =======================
 

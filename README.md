@@ -19,19 +19,21 @@ straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: release 1.1, signed off (`SIGNOFF PASS`).** Run `close-3` is
-`make signoff` in a fresh clone of commit b81047d with an empty build
-folder, run once without a stop (runs/signoff.rst). It took 3.3 hours with
-the router uncapped, the sign-off command included: zero router violations
-in eight passes, a timing ECO of 14 threshold-voltage swaps with no new
-routing, DRC clean in the judged rules, LVS clean, setup met at every
-corner (+5.3 ps at SS in func), hold met in both modes (+1.1 ps at FF), slew
-and load clean at every corner, core clock skew 57.3 ps at SS. All our
-scripts pass, utilization at 46.52%. The sign-off command inside
-`make signoff` failed only on rebuilt, since views/ still held `close-2`'s
-views. With `close-3`'s views committed (commit e786c15), `signoff run
-signoff/tlr.toml --release` on the same build ended `SIGNOFF PASS`, 30
-checks passed, rebuilt and record included. Of the deck's markers in rules that sign-off
+**Status: release 1.1, signed off (`SIGNOFF PASS`) by one clean `make
+signoff`.** Run `close-5` is `make signoff` in a fresh clone of commit
+4c62261 with an empty build folder, run once without a stop
+(runs/signoff.rst). It took 4.0 hours with the router uncapped and other
+jobs beside it, the sign-off command included, and its sign-off command
+ended `SIGNOFF PASS` with 29 checks passed, and all eleven steps of
+`tests/signoff.sh` passed: zero
+router violations in eight passes, a timing ECO of 14 threshold-voltage
+swaps with no new routing, DRC clean in the judged rules, LVS clean, setup
+met at every corner (+5.3 ps at SS in func), hold met in both modes
+(+1.1 ps at FF), slew and load clean at every corner, core clock skew
+57.3 ps at SS, utilization 46.52%. Its views and final DEF are byte for
+byte those of `close-3`, the run whose views are committed and whose
+release run (`signoff run signoff/tlr.toml --release`, 30 checks passed)
+signed off release 1.1 (runs/repeat.rst). Of the deck's markers in rules that sign-off
 does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
 the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
 markers come from the router's via onto its CLK pin
@@ -53,10 +55,10 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): one clean `make signoff` ending `SIGNOFF PASS`
-by itself (the flow now repeats exactly, runs/repeat.rst); the IR
-fix stages, which do not reach the power virus's hot spot; the router's
-memory; and the four mutant survivors.
+A clean `make signoff` of the tagged flow ends `SIGNOFF PASS` by itself
+(`close-5`, commit 4c62261). Open (section What is open): the IR fix
+stages, which do not reach the power virus's hot spot; the router's memory;
+and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -72,20 +74,20 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.3 ps at SS in func, TNS 0 (+145.5 at TT, +192.4 at FF) | `close-3` |
-| Hold at FF | met | sign-off: +1.1 ps at FF, +4.1 at TT, +1.3 at SS, in both modes | `close-3` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.3 ps at SS in func, TNS 0 (+145.5 at TT, +192.4 at FF) | `close-3`, `close-5` |
+| Hold at FF | met | sign-off: +1.1 ps at FF, +4.1 at TT, +1.3 at SS, in both modes | `close-3`, `close-5` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,224 cells and 10 macros routed (window depth 6) | `close-3` |
-| Utilization at the outline | 46% | 46.52% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-3` |
-| SLVT share | at most 28% of cells | 12.7% of 89,224 cells (`tests/slvt_share.tcl`) | `close-3` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-3` |
-| Core clock skew | 80 ps | 57.3 ps at SS, 45.6 at TT, 39.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.2 to 475.5 ps at SS | `close-3` |
-| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-3` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-3` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.18% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-3` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-3` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,224 cells and 10 macros routed (window depth 6) | `close-3`, `close-5` |
+| Utilization at the outline | 46% | 46.52% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-3`, `close-5` |
+| SLVT share | at most 28% of cells | 12.7% of 89,224 cells (`tests/slvt_share.tcl`) | `close-3`, `close-5` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-3`, `close-5` |
+| Core clock skew | 80 ps | 57.3 ps at SS, 45.6 at TT, 39.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.2 to 475.5 ps at SS | `close-3`, `close-5` |
+| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-3`, `close-5` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-3`, `close-5` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.18% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-3`, `close-5` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-3`, `close-5` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -100,12 +102,6 @@ fault (30 s) beside them.
 
 ## What is open
 
-- A clean `make signoff` ending `SIGNOFF PASS` by itself has not been run.
-  The flow now repeats: `close-4`, a second clean clone of b81047d, wrote
-  routed, ECO and final databases and views identical to `close-3`'s, so
-  its views equal the committed ones (runs/repeat.rst). The sign-off
-  command ran on `close-3`'s build, not inside a run that began with the
-  committed views.
 - IR hot-spot fixes: the fix stages run in the main chain, but they place
   their straps and move tree buffers by drop maps drawn with the activity
   estimate, and on `close-3` neither map marked the power virus's hot spot,
