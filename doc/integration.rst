@@ -16,7 +16,7 @@ Item                       Value
 outline                    die 462.888 x 95.040 um (43,993 um²), core
                            458.568 x 90.720 um, frozen at RTL freeze
 power, power virus, TT     72.49 mW per copy, 22.10 mW of it in the macros
-                           (run ``close-3``, sign-off's power check; the
+                           (run ``close-6``, sign-off's power check; the
                            macros' share is the specification's 2.5 and
                            1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
@@ -315,14 +315,14 @@ package and the bumps lies outside it.
 
 ====== ====================================== ==============================
 Rail   Worst drop at 1.25x, released block    Sign-off's ir at 1x
-       (run ``close-3``)
+       (run ``close-6``)
 ====== ====================================== ==============================
-VDD    2.54% at (46.7, 42.9) um               2.03% against 2.4%
-VSS    2.18% at (46.7, 43.2) um               1.75% against 2.4%
+VDD    1.78% at (22.6, 92.6) um               1.43% against 2.4% (worst
+VSS    1.56% at (80.3, 92.3) um               rail)
 ====== ====================================== ==============================
 
-Both lie at the east corner of a partition-table macro in the macro zone,
-26 to 33 um from the nearest bump of their net, where the power density is
-under half the die's average: the drop there is the grid's
-(runs/ir_fix.rst). The figures rest on the typical-only SRAM models and the
+Both lie at the BUFx12 drivers of route banks' clock pins along the north
+edge of the macro zone, 37 to 48 um from the nearest bump of their net,
+where the power density is under the die's average: the drop there is the
+grid's (runs/ir_fix.rst). The figures rest on the typical-only SRAM models and the
 specification's macro power, so they are estimates.

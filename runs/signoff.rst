@@ -1,3 +1,98 @@
+Release run of close-6
+======================
+
+``close-6`` builds commit fd50e3c, which changes two flow files against
+``close-5``: ``flow/ir_power.tcl`` keeps the free-running clock tree's power
+unscaled in the IR estimate (runs/ir_fix.rst), and ``flow/grt.tcl`` repairs
+hold once more after the last legalisation of global routing
+(runs/hold.rst). It ran in a fresh clone with an empty build folder, in two
+parts in the same folder:
+
+1. From 18:21 UTC, ``make signoff`` beside ``close-5``'s sign-off: every
+   stage up to global routing, then 3 minutes of detailed routing, which
+   the machine's out-of-memory killer stopped at 23.6 GB, while
+   ``close-5``'s sign-off command and scripts held the rest of the memory.
+2. From 19:45, alone, ``make handoff``, which kept every stage up to global
+   routing by its input hashes, and ran detailed routing, the ECO, the
+   finish and the views (to 21:37).
+
+Its views were committed (commit a9f8970), and ``signoff run
+signoff/tlr.toml -j 7 --release --out build/signoff_release`` ran on the
+same build folder from a clone of that commit, from 21:37 to 22:26, and
+ended::
+
+    SIGNOFF PASS tlr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with rebuilt 4 of 4 and record 27 of 27 against runs/signoff.csv, which
+holds ``close-5``'s figures (within 2%). This is the release run of release
+1.2. No single clean ``make signoff`` of this flow has run yet.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        165 s    beside ``close-5``'s ECO to sign-off
+floorplan        9 s
+scan swap        23 s
+power grid       96 s
+placement        483 s
+IR fix, straps   353 s    identical to ``close-5``'s
+scan stitch      58 s
+clock tree       502 s
+IR fix, clock    348 s    4 tree buffers moved
+global route     1,485 s  with the new hold step
+detailed route   5,780 s  alone, second start; seven passes, 0 violations
+ECO              199 s    2 threshold-voltage swaps, no routing
+finish           207 s
+hand-off views   567 s
+sign-off         2,932 s  the release run, our scripts beside and after it
+================ ======== ==============================================
+
+The stage times add up to 13,207 s (3.7 hours), without the killed first
+start of routing. The router left 32,016, 4,593, 2,904, 81, 3, 3 and 0
+violations and peaked at 41.6 GB. The ECO stage found one hold miss::
+
+    eco: setup at ss worst 5.2 ps, total 0.0 ps; hold at ff worst -0.6 ps, total -0.6 ps; hold at ss worst 10.7 ps
+    eco: hold swap round 0, 2 cells slower, setup at ss 5.2 ps, hold 1.6 ps
+
+Timing by mode and corner, from the release run (worst slack; TNS 0
+everywhere):
+
+====== ====== ========== ========
+Mode   Corner Setup      Hold
+====== ====== ========== ========
+func   SS     +5.2 ps    +10.8 ps
+func   TT     +135.7 ps  +5.7 ps
+func   FF     +185.9 ps  +1.6 ps
+shift  SS     +699.7 ps  +10.8 ps
+shift  TT     +768.5 ps  +5.7 ps
+shift  FF     +807.5 ps  +1.6 ps
+====== ====== ========== ========
+
+Port-register skew 29.5 ps against 45.7; clock slew 48.0 ps. IR (sign-off,
+1x): 1.43% against 2.4%. Sign-off's figures: 89,278 cells, 16,226 um2,
+919.2 mm of wire, 1,102,224 vias, 72.49 mW at TT; 0 DRC violations in the
+judged rules, 48,392 markers in the unjudged ones; LVS clean.
+
+Our own scripts on the final database, run by hand in the order of
+``tests/signoff.sh`` (the release run's power table for the last three):
+
+================== ====== =====================================================
+Script             Result Figures
+================== ====== =====================================================
+xcheck             pass   456 core and 167 fabric edges checked
+clock_skew         pass   62.4 ps at SS (insertion 420.9 to 483.3 ps, mean
+                          448.1), 48.3 at TT, 41.1 at FF against 80
+slvt_share         pass   12.7% of 89,278 cells, limit 28%
+utilization        pass   46.53% of the core
+macro_power        pass   22.000 mW in the macros on sign-off's power table
+ir                 pass   VDD 1.78%, VSS 1.56% at 1.25 times the power-virus
+                          power against 3% (estimates)
+own_faults         pass   each of our checks fails on its bad input
+scan_shift         pass   16 of 16 chains
+handoff            pass   views written and read back, 567 s
+================== ====== =====================================================
+
+
 Sign-off run of close-5
 =======================
 
@@ -478,7 +573,7 @@ clock_skew         fail   85.1 ps at SS, 62.7 at TT, 51.5 at FF against 80;
                           insertion delay 416.3 to 501.4 ps at SS
 slvt_share         pass   12.4% of 90,727 cells
 utilization        pass   46.42% of the core
-macro_power        pass
+macro_power        pass   22.000 mW in the macros on sign-off's power table
 ir                 pass   at 1.25 times the power-virus power, VDD 2.48% and
                           VSS 2.15% against 3%, both worst at
                           ``clkbuf_5_10_0_clk_regs`` (46.7, 42.9 um)

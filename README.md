@@ -12,42 +12,43 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the released block, run `close-3`, drawn from its GDS
+The picture is the released block, run `close-6`, drawn from its GDS
 (`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
 amber, M6 magenta and M7 cyan, each over the one below, with the supply
 straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: release 1.1, signed off (`SIGNOFF PASS`) by one clean `make
-signoff`.** Run `close-5` is `make signoff` in a fresh clone of commit
-4c62261 with an empty build folder, run once without a stop
-(runs/signoff.rst). It took 4.0 hours with the router uncapped and other
-jobs beside it, the sign-off command included, and its sign-off command
-ended `SIGNOFF PASS` with 29 checks passed, and all eleven steps of
-`tests/signoff.sh` passed: zero
-router violations in eight passes, a timing ECO of 14 threshold-voltage
-swaps with no new routing, DRC clean in the judged rules, LVS clean, setup
-met at every corner (+5.3 ps at SS in func), hold met in both modes
-(+1.1 ps at FF), slew and load clean at every corner, core clock skew
-57.3 ps at SS, utilization 46.52%. Its views and final DEF are byte for
-byte those of `close-3`, the run whose views are committed and whose
-release run (`signoff run signoff/tlr.toml --release`, 30 checks passed)
-signed off release 1.1 (runs/repeat.rst). Of the deck's markers in rules that sign-off
+**Status: release 1.2, signed off (`SIGNOFF PASS`).** Release 1.2 is
+commit fd50e3c's flow with run `close-6`'s views. Its release run
+(`signoff run signoff/tlr.toml --release` on `close-6`'s build) ended
+`SIGNOFF PASS`, 30 checks passed, rebuilt and record included, and all our
+scripts pass (runs/signoff.rst): zero router violations in seven passes, a
+timing ECO of 2 threshold-voltage swaps with no new routing, DRC clean in
+the judged rules, LVS clean, setup met at every corner (+5.2 ps at SS in
+func), hold met in both modes (+1.6 ps at FF), core clock skew 62.4 ps at
+SS, utilization 46.53%, and the worst IR drop at 1.25 times the power-virus
+power down from 2.54% to 1.78% (VDD) and from 2.18% to 1.56% (VSS).
+`close-6` was not one clean `make signoff`: its first detailed routing was
+killed for memory and ran again from the kept global route. The flow before
+this change (commit 4c62261, release 1.1) was signed off by one clean
+`make signoff`, run `close-5`, in 4.0 hours. Of the deck's markers in rules that sign-off
 does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
 the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
 markers come from the router's via onto its CLK pin
 (runs/scan_flop_drc.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit b81047d's flow with `close-3`'s views, signed off by
-the release run of `close-3`, with its records in the tagged commit `v1.1`.
-Against release 1.0 (tag `v1.0`, run `close-2`) it puts the IR fix stages
-into the main chain, repairs hold with the kit's delay cells (4,520 hold
-buffers down to 1,573, utilization 47.02% down to 46.52%) and mirrors the
-tree's cells in a session of its own, which made the stages up to global
-routing repeat exactly (runs/repeat.rst).
+Release 1.2 is commit fd50e3c's flow with `close-6`'s views, signed off by
+the release run of `close-6`, tagged `v1.2` with its records. Against
+release 1.1 (tag `v1.1`, runs `close-3` and `close-5`) the IR estimate that
+drives the clock step keeps the free-running clock tree's power unscaled, so
+the step now finds the power virus's hot spot and moved the register-tree
+buffer there (runs/ir_fix.rst), and global routing repairs hold once more
+after its last legalisation (runs/hold.rst). Hold rose at every corner
+(+1.1 to +1.6 ps at FF); setup fell by 0.1 ps at SS and by up to 9.8 ps at
+TT, all met.
 
 Closed: function, bench, coverage and mutants; equivalence of RTL, netlist
 and layout; every routing, DRC, LVS, timing, electrical, clock, IR, power and
@@ -55,10 +56,10 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-A clean `make signoff` of the tagged flow ends `SIGNOFF PASS` by itself
-(`close-5`, commit 4c62261). Open (section What is open): the IR fix
-stages, which do not reach the power virus's hot spot; the router's memory;
-and the four mutant survivors.
+Open (section What is open): one clean `make signoff` of release 1.2's
+flow (release 1.1's ended `SIGNOFF PASS` by itself, `close-5`); setup at TT
+and FF a few ps lower than before the IR change; the router's memory; and
+the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -74,20 +75,20 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.3 ps at SS in func, TNS 0 (+145.5 at TT, +192.4 at FF) | `close-3`, `close-5` |
-| Hold at FF | met | sign-off: +1.1 ps at FF, +4.1 at TT, +1.3 at SS, in both modes | `close-3`, `close-5` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.2 ps at SS in func, TNS 0 (+135.7 at TT, +185.9 at FF) | `close-6` |
+| Hold at FF | met | sign-off: +1.6 ps at FF, +5.7 at TT, +10.8 at SS, in both modes | `close-6` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,224 cells and 10 macros routed (window depth 6) | `close-3`, `close-5` |
-| Utilization at the outline | 46% | 46.52% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-3`, `close-5` |
-| SLVT share | at most 28% of cells | 12.7% of 89,224 cells (`tests/slvt_share.tcl`) | `close-3`, `close-5` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-3`, `close-5` |
-| Core clock skew | 80 ps | 57.3 ps at SS, 45.6 at TT, 39.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 418.2 to 475.5 ps at SS | `close-3`, `close-5` |
-| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-3`, `close-5` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-3`, `close-5` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 2.54%, VSS 2.18% (`flow/ir.tcl`), worst at one register-tree buffer at a macro corner in the macro zone; sign-off's ir: 2.03% and 1.75% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-3`, `close-5` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-3`, `close-5` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,278 cells and 10 macros routed (window depth 6) | `close-6` |
+| Utilization at the outline | 46% | 46.53% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-6` |
+| SLVT share | at most 28% of cells | 12.7% of 89,278 cells (`tests/slvt_share.tcl`) | `close-6` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-6` |
+| Core clock skew | 80 ps | 62.4 ps at SS, 48.3 at TT, 41.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 420.9 to 483.3 ps at SS | `close-6` |
+| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-6` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-6` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.78%, VSS 1.56% (`flow/ir.tcl`), worst at the route banks' clock drivers along the north edge of the macro zone (2.54% and 2.18% before the IR change, `close-5`); sign-off's ir: 1.43% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-6` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-6` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -102,13 +103,17 @@ fault (30 s) beside them.
 
 ## What is open
 
-- IR hot-spot fixes: the fix stages run in the main chain, but they place
-  their straps and move tree buffers by drop maps drawn with the activity
-  estimate, and on `close-3` neither map marked the power virus's hot spot,
-  the register-tree buffer `clkbuf_5_10_0_clk_regs` in the macro zone. Its
-  drop is unchanged from `close-2` (VDD 2.54%, VSS 2.18% at 1.25x, within
-  3%). Setup at SS and hold at SS and FF are lower than in `close-2`, all
-  met, in a run that changed hold repair as well (runs/ir_fix.rst).
+- One clean `make signoff` of release 1.2's flow (commit fd50e3c) has not
+  run: `close-6` routed a second time after the out-of-memory killer
+  stopped its first routing beside another run, and was signed off by the
+  release run on its build. Release 1.1's flow was signed off by one clean
+  `make signoff` (`close-5`).
+- IR: the fix now moves the power virus's worst buffer, and the worst
+  points are the BUFx12 drivers of the route banks' clock pins along the
+  north edge of the macro zone, 37 to 48 um from the nearest bump (VDD
+  1.78%, VSS 1.56% at 1.25x). Setup after the change is lower by 0.1 ps at
+  SS and up to 9.8 ps at TT than before it, so the IR record does not show
+  timing "no worse" for setup (runs/ir_fix.rst).
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB, whatever the thread count or allocator
   setting (runs/route.rst, section Router memory); what it keeps is inside
