@@ -49,6 +49,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-4``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
 ``close-5``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
 ``close-6``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
+``close-7``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -64,12 +65,15 @@ database is identical, so its figures are ``close-3``'s. ``close-5`` is
 ``make signoff`` of commit 4c62261 in a third clone, which ended
 ``SIGNOFF PASS`` by itself with the same figures. ``close-6`` is commit fd50e3c (the
 IR estimate with the free-running tree unscaled, and the global-route hold
-step), signed off by a release run on its build.
+step), signed off by a release run on its build. ``close-7`` is ``make
+signoff`` of commit 1ecbe39 (fd50e3c's flow, ``close-6``'s views) in a
+fresh clone on a new machine, which ended ``SIGNOFF PASS`` by itself with
+``close-6``'s figures.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
 crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1``
-to ``close-3``, ``close-5`` and ``close-6``; ``route-memory`` in route.rst), repeat.rst
-(``close-4`` and ``close-5``),
+to ``close-3`` and ``close-5`` to ``close-7``; ``route-memory`` in
+route.rst), repeat.rst (``close-4``, ``close-5`` and ``close-7``),
 hold.rst and scan_flop_drc.rst.

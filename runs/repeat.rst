@@ -93,6 +93,19 @@ ended ``SIGNOFF PASS``. Its ``route.odb`` and ``eco.odb`` differ from
 written from the final database is identical, so the difference lies in
 what the database stores beside the design, which we did not identify.
 
+A clone of release 1.2's flow: ``close-7``
+-----------------------------------------
+
+``close-7``, ``make signoff`` in a fresh clone of commit 1ecbe39 on a newly
+started machine (runs/signoff.rst), runs the flow of fd50e3c, whose views
+``close-6`` wrote. Its router left the same violations after each of the
+same seven passes as ``close-6``'s (32,016 down to 0), its ECO made the
+same two swaps, every figure of its sign-off command equals ``close-6``'s,
+and its LEF abstract and three Liberty models equal the committed ones byte
+for byte, so rebuilt passed and the run ended ``SIGNOFF PASS``. The stage
+databases themselves were not compared: ``close-6``'s build folder was lost
+with the machine.
+
 What was not checked
 --------------------
 

@@ -11,16 +11,16 @@ tlr,bench_power_window_start_ns,2864.02
 tlr,bench_route_access_waits_under_traffic,12
 tlr,bench_route_write_cost_cycles,0.05
 tlr,bench_table_access_max_waits,14
-tlr,cell_area_um2,16221.3
+tlr,cell_area_um2,16225.6
 tlr,core_area_um2,41601.3
 tlr,die_area_um2,43992.9
 tlr,excepted_endpoints,324
 tlr,exceptions,12
-tlr,hold_slack_ns,0.001096
+tlr,hold_slack_ns,0.001636
 tlr,max_delays_ns,0.914
 tlr,period_ns,0.914
-tlr,power_mw,72.4908
-tlr,setup_slack_ns,0.005288
+tlr,power_mw,72.4939
+tlr,setup_slack_ns,0.005216
 tlr,synth_cells,75376
 tlr,timed_endpoints,90988
-tlr,wire_length_um,918918
+tlr,wire_length_um,919193

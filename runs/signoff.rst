@@ -1,3 +1,69 @@
+Sign-off run of close-7
+=======================
+
+``close-7`` is ``make signoff`` in a fresh clone of commit 1ecbe39 (whose
+flow files are those of fd50e3c, release 1.2, and whose views/ are
+``close-6``'s) with an empty build folder on a newly started machine, the
+router uncapped and nothing else running beside it but one CI run during
+synthesis. It ran once, from 23:03 to 02:43 UTC, without a stop, and
+ended::
+
+    SIGNOFF PASS tlr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: 11 passed, 0 failed, 13022 s
+
+so a clean ``make signoff`` of release 1.2's flow signs the block off by
+itself, with every one of our scripts passing. Rebuilt passed 4 of 4: the
+LEF abstract and the three Liberty models that the run wrote equal the
+committed views (``close-6``'s) byte for byte. Record is not applicable,
+since ``--record`` writes runs/signoff.csv; the file it wrote holds the
+figures of ``close-6``'s release run and is committed with this record, in
+place of ``close-5``'s.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        160 s    beside a CI run of the same commit
+floorplan        10 s
+scan swap        19 s
+power grid       98 s
+placement        462 s
+IR fix, straps   347 s
+scan stitch      63 s
+clock tree       439 s
+IR fix, clock    345 s    4 tree buffers moved, as in ``close-6``
+global route     1,282 s  hold after the last legalisation -8.5 ps, then
+                          7 hold buffers to +8.0 ps (runs/hold.rst)
+detailed route   5,536 s  seven passes, 0 violations, peak 41.0 GB
+ECO              213 s    2 threshold-voltage swaps, no routing
+finish           227 s
+hand-off views   483 s
+sign-off         2,999 s  the command; our scripts beside and after it
+total            13,022 s 3.6 hours, ``tests/signoff.sh`` from start to end
+================ ======== ==============================================
+
+The router left 32,016, 4,593, 2,904, 81, 3, 3 and 0 violations, as in
+``close-6``, and the ECO stage made the same two swaps
+(``u_rewrite/rw_data[637]`` and ``u_ahb/tbl_wdata[31]``, SDFHx1 from L to
+R) after reading the same hold miss of -0.6 ps at FF.
+
+Every figure of the sign-off command equals ``close-6``'s release run:
+setup at SS in func +5.2 ps, TT +135.7, FF +185.9; shift +699.7, +768.5,
++807.5; hold in both modes +10.8 ps at SS, +5.7 at TT, +1.6 at FF; TNS 0
+everywhere; port-register skew 29.5 ps; clock slew 48.0 ps; 89,278 cells,
+16,226 um2, 919.2 mm of wire, 1,102,224 vias, 72.49 mW at TT; IR at 1x
+1.43% (9.99 mV); DRC 0 in the judged rules with 48,392 markers in the 15
+unjudged ones; LVS clean. Our scripts read the same as well: core skew
+62.4 ps at SS (insertion 420.9 to 483.3 ps), 48.3 at TT, 41.1 at FF; IR at
+1.25 times the power virus VDD 1.78% (12.49 mV at (22.6, 92.6) um, route
+bank 0's SRAM clock buffer in pipe A), VSS 1.56% (10.95 mV at (80.3,
+92.3) um, route bank 1's in pipe B), estimates; SLVT 12.7%; utilization
+46.53%; macro power 22.000 mW; own faults, four-state simulation (456 core
+and 167 fabric edges) and scan shift (16 of 16 chains).
+
+Of the databases, only the views were compared with ``close-6``'s, whose
+build folder did not survive the machine's replacement; ``close-6``'s
+figures above come from its release run's report (this file, next section).
+
 Release run of close-6
 ======================
 
@@ -25,7 +91,8 @@ ended::
 
 with rebuilt 4 of 4 and record 27 of 27 against runs/signoff.csv, which
 holds ``close-5``'s figures (within 2%). This is the release run of release
-1.2. No single clean ``make signoff`` of this flow has run yet.
+1.2. The first single clean ``make signoff`` of this flow is ``close-7``
+(previous section).
 
 ================ ======== ==============================================
 Stage            Time     Note

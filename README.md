@@ -30,9 +30,11 @@ func), hold met in both modes (+1.6 ps at FF), core clock skew 62.4 ps at
 SS, utilization 46.53%, and the worst IR drop at 1.25 times the power-virus
 power down from 2.54% to 1.78% (VDD) and from 2.18% to 1.56% (VSS).
 `close-6` was not one clean `make signoff`: its first detailed routing was
-killed for memory and ran again from the kept global route. The flow before
-this change (commit 4c62261, release 1.1) was signed off by one clean
-`make signoff`, run `close-5`, in 4.0 hours. Of the deck's markers in rules that sign-off
+killed for memory and ran again from the kept global route. Run `close-7`
+then ran one clean `make signoff` of release 1.2's flow (commit 1ecbe39) in
+a fresh clone on a new machine, in 3.6 hours: `SIGNOFF PASS`, 29 checks
+passed, the rebuilt views byte for byte the committed ones, every figure
+equal to `close-6`'s and all our scripts passing (runs/signoff.rst). Of the deck's markers in rules that sign-off
 does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
 the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
 markers come from the router's via onto its CLK pin
@@ -56,10 +58,8 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): one clean `make signoff` of release 1.2's
-flow (release 1.1's ended `SIGNOFF PASS` by itself, `close-5`); setup at TT
-and FF a few ps lower than before the IR change; the router's memory; and
-the four mutant survivors.
+Open (section What is open): setup at TT and FF a few ps lower than
+before the IR change; the router's memory; and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -103,11 +103,6 @@ beside them.
 
 ## What is open
 
-- One clean `make signoff` of release 1.2's flow (commit fd50e3c) has not
-  run: `close-6` routed a second time after the out-of-memory killer
-  stopped its first routing beside another run, and was signed off by the
-  release run on its build. Release 1.1's flow was signed off by one clean
-  `make signoff` (`close-5`).
 - IR: the fix now moves the power virus's worst buffer, and the worst
   points are the BUFx12 drivers of the route banks' clock pins along the
   north edge of the macro zone, 37 to 48 um from the nearest bump (VDD
