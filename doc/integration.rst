@@ -177,24 +177,27 @@ are 0 ps: an input may change at the mean clock arrival and must stay
 stable until the hold time of the capturing register, which the block's
 hold buffers on the input paths provide (runs/hold.rst).
 
-========================= ====== ======== =========== ============ =================== ======
-Ports                     Mode   Clock    Input delay Output delay Driver assumed      Load
-========================= ====== ======== =========== ============ =================== ======
-``rx_*``, ``tx_*``        func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   5 fF
-``rst_n``                 func   ``clk``  366 ps                   BUFx2_ASAP7_75t_L
-``ahb_*``                 func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
-``hresetn``               func   ``hclk`` 1.1 ns                   BUFx2_ASAP7_75t_L
-``scan_in``, ``scan_out`` func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   10 fF
+=========================== ====== ======== =========== ============ =================== ======
+Ports                       Mode   Clock    Input delay Output delay Driver assumed      Load
+=========================== ====== ======== =========== ============ =================== ======
+``rx_*``, ``tx_*``          func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   5 fF
+``rst_n``                   func   ``clk``  366 ps                   BUFx2_ASAP7_75t_L
+``ahb_*``                   func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
+``hresetn``                 func   ``hclk`` 1.1 ns                   BUFx2_ASAP7_75t_L
+``scan_in``, ``scan_out``   func   ``clk``  366 ps      457 ps       BUFx2_ASAP7_75t_L   10 fF
 [0] to [14]
-``scan_in``, ``scan_out`` func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
+``scan_in``, ``scan_out``   func   ``hclk`` 1.1 ns      1.1 ns       BUFx2_ASAP7_75t_L   10 fF
 [15]
-all of the above          shift  as func  as func     as func      BUFx2_ASAP7_75t_L   as func
-``scan_in``, ``scan_out`` shift  ``clk``  3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
+all of the above            shift  as func  as func     as func      BUFx2_ASAP7_75t_L   as func
+``scan_in``, ``scan_out``   shift  ``clk``  3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
 [0] to [14]
-``scan_in``, ``scan_out`` shift  ``hclk`` 3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
+``scan_in``, ``scan_out``   shift  ``hclk`` 3 ns        3 ns         BUFx2_ASAP7_75t_L   10 fF
 [15]
-``scan_en``, ``test_mode`` both  --       held at 0 in func and at 1 in shift by case analysis
-========================= ====== ======== =========== ============ =================== ======
+``scan_en``, ``test_mode``  both   --       --          --           --                  --
+=========================== ====== ======== =========== ============ =================== ======
+
+``scan_en`` and ``test_mode`` are held at 0 in func and at 1 in shift by case
+analysis.
 
 In shift mode both clocks run at 10 ns, so the functional ports keep their
 func budgets with a wide margin. Paths between ``clk`` and ``hclk`` are

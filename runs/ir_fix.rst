@@ -285,7 +285,7 @@ routed, fixed block (README, What is open). These figures rest on the
 typical-only SRAM models and are estimates.
 
 In the main chain (``close-3``)
-------------------------------
+-------------------------------
 
 Since commit 7094aa0 the scan stitch reads ``ir_fix.odb`` and global routing
 reads ``ir_clock.odb``, so both steps are part of every ``make`` of the
@@ -364,7 +364,7 @@ The map of ``close-3`` (doc/images/ir_close3.png, ``make ir``):
 .. image:: ../doc/images/ir_close3.png
 
 The free-running tree in the estimate
-------------------------------------
+-------------------------------------
 
 Why the tree map missed the hot spot: the estimate runs every net at an
 activity of 0.5 and every clock net at the full clock rate, gated ones
@@ -431,7 +431,7 @@ nothing of the target for the other cells; seen once with a target of
     Error: ir_power.tcl, 118 IR power: macros 22.2 mW and the free-running clock tree 4.3 mW leave nothing of the target of 25.0 mW for the other cells
 
 With the new estimate in the main chain (``close-6``)
-----------------------------------------------------
+-----------------------------------------------------
 
 ``close-6`` is commit fd50e3c (the new estimate and the global-route hold
 step of runs/hold.rst) built in a fresh clone with an empty build folder
@@ -488,6 +488,36 @@ from 57.3 to 62.4 ps at SS (insertion 420.9 to 483.3 ps), 48.3 at TT and
 41.1 at FF, within 80; port-register skew from 26.4 to 29.5 ps against 45.7.
 The figures rest on the typical-only SRAM models and are estimates.
 
+``close-7``, one clean ``make signoff`` of the same flow
+(runs/signoff.rst), gave every figure of this table again. On its final
+database, with sign-off's extracted parasitics and the func constraints, one
+corner to an OpenROAD session, ``report_checks -slack_max S -format end``
+listed the endpoints that lie below the figures before the fix, taking at
+each corner the higher of ``close-2`` (before the first fix) and ``close-5``
+(before the new estimate):
+
+====== ============== ==================================================== ==========
+Corner Below          Endpoints                                            Slack
+====== ============== ==================================================== ==========
+SS     setup 8.7 ps   ``u_egress/tx_data[19]``, from ``u_xbar/control``    +5.2 ps
+                      through RVT cells, all but one buffer
+TT     setup 145.5 ps ``u_ingress/group_select[3,5,4][0]``, from the       +135.7 to
+                      ``rst_n`` port through SLVT buffers                  +143.9 ps
+FF     setup 192.4 ps ``u_ingress/group_select[5,3][0]``, the same         +185.9 and
+                                                                           +189.0 ps
+SS     hold 13.4 ps   ``u_ingress/entry_data[7752]``, scan input           +10.8 ps
+TT     hold 4.4 ps    none
+FF     hold 1.3 ps    none
+====== ============== ==================================================== ==========
+
+So five endpoints, seven counted by corner, keep the record from showing
+timing no worse in func. The SS path could gain by threshold-voltage swaps
+on its RVT cells without new routing; the TT and FF paths already run
+through SLVT buffers from a port, so they would need new buffering. Shift
+mode was not listed this way; its worst setup is the fabric crossing's
+maximum-delay path ``u_ahb/held_wdata[8]`` to ``u_ahb/tbl_wdata[8]`` (+699.7
+ps at SS). No ECO for these endpoints has been written or run.
+
 What the fix costs
 ------------------
 
@@ -525,7 +555,8 @@ What was not checked
 - ``close-6`` was signed off by a release run on its build, not by one
   clean ``make signoff``: its detailed routing was killed once by the
   machine's out-of-memory killer and ran again from the kept global route
-  (runs/signoff.rst).
+  (runs/signoff.rst). ``close-7`` then ran one clean ``make signoff`` of
+  the same flow, which ended ``SIGNOFF PASS`` with the same figures.
 - In ``close-3`` the new shapes went through the router (0 violations)
   and sign-off's DRC (0 in the judged rules). They keep the grid's widths,
   track grid and via definitions, and 72 nm from other supply shapes on M6

@@ -46,21 +46,21 @@ Check
 side from two clean clones of commit b81047d, both with the make default of
 four threads, into empty build folders. Their databases compare as follows:
 
-================== ================================================
-Stage database     ``close-3`` against ``close-4``
-================== ================================================
-``synth.v``        same but for the clone's path in ``src`` attributes
-``floorplan.odb``  identical
-``scan_swap.odb``  identical
-``pdn.odb``        identical
-``place.odb``      identical (and identical to ``close-2``'s)
-``ir_fix.odb``     identical
-``scan_stitch.odb`` identical
-``cts.odb``        identical
-``ir_clock.odb``   identical
-``trim.odb``       identical
+==================== ================================================
+Stage database       ``close-3`` against ``close-4``
+==================== ================================================
+``synth.v``          same but for the clone's path in ``src`` attributes
+``floorplan.odb``    identical
+``scan_swap.odb``    identical
+``pdn.odb``          identical
+``place.odb``        identical (and identical to ``close-2``'s)
+``ir_fix.odb``       identical
+``scan_stitch.odb``  identical
+``cts.odb``          identical
+``ir_clock.odb``     identical
+``trim.odb``         identical
 ``global_route.odb`` files differ, DEF and route guides identical
-================== ================================================
+==================== ================================================
 
 The global-route database also differed as a file when we ran that stage
 again from ``close-2``'s own ``cts.odb``, with a log equal to ``close-2``'s
@@ -80,7 +80,7 @@ the ones in views/. Only ``final.gds`` differs as a file; its cells and
 shapes come from the same database.
 
 A third clone: ``close-5``
--------------------------
+--------------------------
 
 ``close-5``, ``make signoff`` in a fresh clone of commit 4c62261 with other
 jobs beside it (runs/signoff.rst), wrote ``ir_fix.odb``, ``cts.odb``,
@@ -94,7 +94,7 @@ written from the final database is identical, so the difference lies in
 what the database stores beside the design, which we did not identify.
 
 A clone of release 1.2's flow: ``close-7``
------------------------------------------
+------------------------------------------
 
 ``close-7``, ``make signoff`` in a fresh clone of commit 1ecbe39 on a newly
 started machine (runs/signoff.rst), runs the flow of fd50e3c, whose views

@@ -464,9 +464,9 @@ stages, in the same folder, to take in commits that changed no input of a
 finished stage; every stage from global routing on, the sign-off command
 and our scripts ran at commit f458ac9.
 
-============== ======= ==============================================
-Stage          Time    Note
-============== ======= ==============================================
+============== ======== ==============================================
+Stage          Time     Note
+============== ======== ==============================================
 synthesis      132 s
 floorplan      13 s
 scan swap      23 s
@@ -474,14 +474,14 @@ power grid     81 s
 placement      423 s
 scan stitch    59 s
 clock tree     418 s
-global route   1,486 s two sessions, the pad trim and the repair
-detailed route 5,435 s twelve threads, seven passes, 0 violations
-ECO            159 s   extraction only: nothing missed
+global route   1,486 s  two sessions, the pad trim and the repair
+detailed route 5,435 s  twelve threads, seven passes, 0 violations
+ECO            159 s    extraction only: nothing missed
 finish         198 s
-sign-off       3,204 s the command about 2,850 s, our scripts and the
-                       hand-off views beside it
+sign-off       3,204 s  the command about 2,850 s, our scripts and the
+                        hand-off views beside it
 total          11,631 s about 3.2 hours
-============== ======= ==============================================
+============== ======== ==============================================
 
 The sign-off command ended::
 

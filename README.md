@@ -108,7 +108,12 @@ beside them.
   north edge of the macro zone, 37 to 48 um from the nearest bump (VDD
   1.78%, VSS 1.56% at 1.25x). Setup after the change is lower by 0.1 ps at
   SS and up to 9.8 ps at TT than before it, so the IR record does not show
-  timing "no worse" for setup (runs/ir_fix.rst).
+  timing "no worse" for setup (runs/ir_fix.rst). On `close-7`'s final
+  database five endpoints lie below the figures from before the fixes: one
+  setup endpoint at SS (`u_egress/tx_data[19]`, +5.2 ps, RVT cells), three
+  at TT and two at FF behind the `rst_n` port (already SLVT buffers), and
+  one scan input for hold at SS (+10.8 ps against +13.4). No ECO for them
+  has been written.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB, whatever the thread count or allocator
   setting (runs/route.rst, section Router memory); what it keeps is inside
