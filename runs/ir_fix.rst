@@ -512,11 +512,15 @@ FF     hold 1.3 ps    none
 
 So five endpoints, seven counted by corner, keep the record from showing
 timing no worse in func. The SS path could gain by threshold-voltage swaps
-on its RVT cells without new routing; the TT and FF paths already run
-through SLVT buffers from a port, so they would need new buffering. Shift
-mode was not listed this way; its worst setup is the fabric crossing's
+on its RVT cells without new routing: in the timer alone, on the same
+database and parasitics with no database written, swapping its nine RVT
+cells to LVT raised the worst setup at SS to +9.3 ps, at the next endpoint
+(``u_egress/tx_data[250]``). The TT and FF paths already run through SLVT
+buffers from a port, so they would need new buffering. Shift mode was not
+listed this way; its worst setup at every corner is the fabric crossing's
 maximum-delay path ``u_ahb/held_wdata[8]`` to ``u_ahb/tbl_wdata[8]`` (+699.7
-ps at SS). No ECO for these endpoints has been written or run.
+ps at SS), which both modes share and which lies below ``close-5``'s figure
+at each corner. No ECO stage for these endpoints has been written.
 
 What the fix costs
 ------------------
