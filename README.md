@@ -94,12 +94,12 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on the specification's macro power, so they are estimates. `make ci`
-passed 7 of 7 checks in a clean clone with an empty HOME (commit af19641) in
-580 s, at the lowest priority: the flow to global placement took 458 s, the
-early sign-off run 98 s and the floorplan check 24 s, with the function
-checks (164 s), the four-state simulation (7 s), the window-depth
-simulations (174 s) and the CRC equivalence proof with its fault (22 s)
-beside them.
+passed 7 of 7 checks in a clean clone with an empty HOME (commit cb3a3e0)
+in 506 s on a newly started machine, at the lowest priority: the flow to
+global placement took 398 s, the early sign-off run 95 s and the floorplan
+check 13 s, with the function checks (173 s), the four-state simulation
+(7 s), the window-depth simulations (167 s) and the CRC equivalence proof
+with its fault (20 s) beside them.
 
 ## What is open
 
