@@ -34,8 +34,8 @@ killed for memory and ran again from the kept global route. Run `close-7`
 then ran one clean `make signoff` of release 1.2's flow (commit 1ecbe39) in
 a fresh clone on a new machine, in 3.6 hours: `SIGNOFF PASS`, 29 checks
 passed, the rebuilt views byte for byte the committed ones, every figure
-equal to `close-6`'s and all our scripts passing (runs/signoff.rst). Of the deck's markers in rules that sign-off
-does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
+equal to `close-6`'s and all our scripts passing (runs/signoff.rst). Of
+the deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
 the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
 markers come from the router's via onto its CLK pin
 (runs/scan_flop_drc.rst).
@@ -58,8 +58,10 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): setup at TT and FF a few ps lower than
-before the IR change; the router's memory; and the four mutant survivors.
+Open (section What is open): setup lower than before the IR fixes at
+every corner (by 0.1 ps at SS and up to 9.8 ps at TT against release 1.1),
+so the IR record does not yet show timing no worse; the router's memory;
+and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
