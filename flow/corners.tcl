@@ -4,10 +4,15 @@ set liberty $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 
 # corners
-# The kit's cells come at SS (0.63 V, 100 C) and FF. The SRAM macros have
-# only a typical view, which both corners read.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# The kit's cells come at SS (0.63 V, 100 C), TT and FF. The flow times SS
+# and FF; a stage that also needs TT (flow/eco.tcl) names its corners in
+# ::flow_corners before it sources this file. The SRAM macros have only a
+# typical view, which every corner reads.
+if {![info exists ::flow_corners]} {
+    set ::flow_corners {ss SS ff FF}
+}
+define_corners {*}[dict keys $::flow_corners]
+foreach {corner tag} $::flow_corners {
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $liberty/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $liberty/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
