@@ -16,7 +16,7 @@ Item                       Value
 outline                    die 462.888 x 95.040 um (43,993 um²), core
                            458.568 x 90.720 um, frozen at RTL freeze
 power, power virus, TT     72.49 mW per copy, 22.10 mW of it in the macros
-                           (run ``close-6``, sign-off's power check; the
+                           (run ``close-8``, sign-off's power check; the
                            macros' share is the specification's 2.5 and
                            1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
@@ -279,7 +279,7 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-6`` (runs/signoff.rst; views/ holds its models), the
+From run ``close-8`` (runs/signoff.rst; views/ holds its models), the
 models give:
 
 ====== =========== =========== ============ ============
@@ -287,7 +287,7 @@ Corner clk latency clk to out  hclk latency hclk to out
 ====== =========== =========== ============ ============
 SS     478.8 ps    707.9 ps    67.3 ps      203.9 ps
 TT     352.1 ps    516.1 ps    48.6 ps      142.5 ps
-FF     285.0 ps    411.2 ps    38.8 ps      109.1 ps
+FF     285.0 ps    411.2 ps    38.8 ps      109.3 ps
 ====== =========== =========== ============ ============
 
 The latency is each model's largest clock-tree path
@@ -317,8 +317,8 @@ analysis starts at the M9 strap segments under the bumps, so the drop in the
 package and the bumps lies outside it.
 
 ====== ====================================== ==============================
-Rail   Worst drop at 1.25x, released block    Sign-off's ir at 1x
-       (run ``close-6``)
+Rail   Worst drop at 1.25x, final block       Sign-off's ir at 1x
+       (run ``close-8``)
 ====== ====================================== ==============================
 VDD    1.78% at (22.6, 92.6) um               1.43% against 2.4% (worst
 VSS    1.56% at (80.3, 92.3) um               rail)

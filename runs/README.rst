@@ -50,6 +50,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-5``                   detailed   +5.3 ps     0         +1.1    0        0      89,224     46.5% of the core
 ``close-6``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
 ``close-7``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
+``close-8``                   detailed   +9.3 ps     0         +1.7    0        0      89,278     46.5% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -68,12 +69,14 @@ IR estimate with the free-running tree unscaled, and the global-route hold
 step), signed off by a release run on its build. ``close-7`` is ``make
 signoff`` of commit 1ecbe39 (fd50e3c's flow, ``close-6``'s views) in a
 fresh clone on a new machine, which ended ``SIGNOFF PASS`` by itself with
-``close-6``'s figures.
+``close-6``'s figures. ``close-8`` is ``make signoff`` of commit 73038ad (the
+ECO stage with timing floors, and its views) in a fresh clone, which ended
+``SIGNOFF PASS`` by itself.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
 crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1``
-to ``close-3`` and ``close-5`` to ``close-7``; ``route-memory`` in
+to ``close-3`` and ``close-5`` to ``close-8``; ``route-memory`` in
 route.rst), repeat.rst (``close-4``, ``close-5`` and ``close-7``),
 hold.rst and scan_flop_drc.rst.

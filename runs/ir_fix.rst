@@ -520,7 +520,100 @@ buffers from a port, so they would need new buffering. Shift mode was not
 listed this way; its worst setup at every corner is the fabric crossing's
 maximum-delay path ``u_ahb/held_wdata[8]`` to ``u_ahb/tbl_wdata[8]`` (+699.7
 ps at SS), which both modes share and which lies below ``close-5``'s figure
-at each corner. No ECO stage for these endpoints has been written.
+at each corner. The next section gives the ECO stage that raised them.
+
+With timing floors in the ECO (``close-8``)
+-------------------------------------------
+
+Since commit e5270f9 the ECO stage (``flow/eco.tcl``) times the routed block
+at SS, TT and FF and raises each worst slack to a floor: the figure before
+the fixes (the higher of ``close-2`` and ``close-5`` at each corner, as in
+the table above) plus 0.2 ps, for setup, for the fabric crossing's
+maximum-delay paths (shift mode's worst, the same constraint in both modes)
+and for hold. It uses threshold-voltage swaps only, which keep each cell's
+footprint and pin shapes, so no wire is routed again. A path under a setup
+or crossing floor gets its data cells one flavour faster; where none can go
+faster, its capturing register goes one faster (less setup time), and then
+the clock buffer that drives the register, and the buffer that alone drives
+that one, go one slower, so that the register is clocked later. A path
+under a hold floor gets a data cell, or else its launching register, one
+slower. A swap stays only if no figure that met its floor falls below it,
+the total shortfall under a floor that was missed does not grow, and, for a
+clock buffer, the late arrival spread of ``clk`` at SS does not grow.
+
+``close-8`` is ``make signoff`` in a fresh clone of commit 73038ad (the stage
+above, and views/ that ``make handoff`` wrote from it on ``close-7``'s routed
+database) with an empty build folder (runs/signoff.rst). With the three
+corners in one session, the stage read::
+
+    eco: before the swaps: setup ss 5.22, tt 133.37, ff 184.54; crossing ss 699.66, tt 768.49, ff 807.50; hold ss 10.68, tt 5.19, ff -0.64
+    eco: after the swaps: setup ss 9.28, tt 146.11, ff 192.00; crossing ss 706.48, tt 774.37, ff 810.25; hold ss 14.38, tt 7.14, ff 1.65
+    eco: under the floor: setup at ff 192.00 ps under 192.6
+    eco: 26 threshold-voltage swaps, setup 9.3 ps, hold 1.7 ps; written as build/tlr/eco.odb without routing
+
+The 26 swaps, by purpose:
+
+=================================================== ===== =====================================
+Cells                                               Swaps Change
+=================================================== ===== =====================================
+SS path from ``u_xbar/control`` to                  10    nine RVT cells to LVT, one LVT buffer
+``u_egress/tx_data[19]``                                  to SLVT
+crossing ``u_ahb/_1251_`` and ``_1252_``            2     RVT to LVT
+buffers on the ``rst_n`` port paths                 3     ``rebuffer3257`` and ``rebuffer3258``
+                                                          LVT to SLVT, ``load_slew2615`` RVT to
+                                                          LVT
+``u_ingress/group_select[3,4,5,6][0]``              4     capturing SDFHx1, LVT to SLVT
+``clkbuf_leaf_131``, ``_132``, ``_211_clk_regs``    4     clock buffers LVT to RVT (the three
+and ``clock_pad_42``                                      BUFx8 leaves clock 6 to 9 registers
+                                                          each, the BUFx4 drives leaf 132)
+``u_ingress/entry_data[579]``,                      3     launching SDFHx1, LVT to RVT, for hold
+``u_rewrite/rw_data[637]``, ``u_ahb/tbl_wdata[31]``       at SS and FF
+=================================================== ===== =====================================
+
+At FF the stage's own figure stays 0.6 ps under its floor: with three
+corners in one session its port budgets count from the register nearest the
+mean arrival at all corners together, and the ``rst_n`` paths read 1.4 ps
+lower there than in sign-off, which takes the register nearest the mean at
+each corner (on ``close-7``'s routed block, ``flow/eco.tcl``).
+
+Timing before (the higher of ``close-2`` and ``close-5``) and after
+(``close-8``'s sign-off run); worst slack, no endpoint fails, so every TNS
+is 0:
+
+====== ====== ============ ============ ============ ============
+Mode   Corner Setup before Setup after  Hold before  Hold after
+====== ====== ============ ============ ============ ============
+func   SS     +8.7 ps      +9.3 ps      +13.4 ps     +14.4 ps
+func   TT     +145.5 ps    +147.8 ps    +4.4 ps      +7.1 ps
+func   FF     +192.4 ps    +192.5 ps    +1.3 ps      +1.7 ps
+shift  SS     +704.8 ps    +706.5 ps    +13.4 ps     +14.4 ps
+shift  TT     +772.2 ps    +774.4 ps    +4.4 ps      +7.1 ps
+shift  FF     +809.9 ps    +810.3 ps    +1.3 ps      +1.7 ps
+====== ====== ============ ============ ============ ============
+
+In sign-off's figures (ns): setup in func 0.009285 at SS, 0.147761 at TT and
+0.192529 at FF; in shift 0.70648, 0.77437 and 0.810252; hold 0.014375,
+0.007136 and 0.001652 in both modes. Every figure is at or above its
+figure before the fixes, so the record shows timing no worse at every mode
+and corner. The closest is setup at FF in func, 0.13 ps above ``close-5``'s
++192.4 ps. Against ``close-7`` (release 1.2's flow) setup rose by 4.1 ps at
+SS, 12.1 at TT and 6.6 at FF, and hold by 3.6, 1.4 and 0.0 ps.
+
+The swaps changed neither the drop nor the clocks measurably. ``make ir``
+on ``close-8``'s final database with its own sign-off power table (72.49 mW
+at TT, as in ``close-7``), at 1.25 times the power::
+
+    net   worst_mV worst_pct at_1x_pct average_mV  location         instance
+    VDD      12.49      1.78      1.43       3.92  (  22.6,  92.6)  u_lookup_a/g_bank[0].u_route/clkbuf_sram_u_lookup_a_g_bank_0_.u_route_u_macro3210
+    VSS      10.95      1.56      1.25       4.18  (  80.3,  92.3)  u_lookup_b/g_bank[1].u_route/clkbuf_sram_u_lookup_b_g_bank_1_.u_route_u_macro3216
+
+the same worst points and figures as ``close-6`` and ``close-7``, and
+sign-off's ir check read 1.43% at 1x. Core clock skew (tests/clock_skew.tcl)
+stayed at 62.4 ps at SS, 48.3 at TT and 41.1 at FF, port-register skew at
+29.5 ps and clock slew at 48.0 ps (sign-off's clocks check); the four clock
+buffers moved to RVT lie under registers that were early. The SLVT share
+stayed at 12.7% of 89,278 cells. These figures rest on the typical-only
+SRAM models and are estimates.
 
 What the fix costs
 ------------------
@@ -553,6 +646,12 @@ count, clk or unit in the inputs``.
 What was not checked
 --------------------
 
+- The ECO's floors hold each worst slack at its figure before the fixes,
+  not each endpoint: paths below the worst one may have lost slack against
+  ``close-2`` or ``close-5``. Its clock-buffer swaps were judged against the
+  late arrival spread at SS in the stage and against sign-off's clock
+  checks after it, not against the clock latencies that the views give the
+  top level (doc/integration.rst has the new ones).
 - Timing with the fix was measured on ``close-3`` and on ``close-6``, each
   together with other changes of that run (sections In the main chain and
   With the new estimate in the main chain).

@@ -16,11 +16,11 @@ tlr,core_area_um2,41601.3
 tlr,die_area_um2,43992.9
 tlr,excepted_endpoints,324
 tlr,exceptions,12
-tlr,hold_slack_ns,0.001636
+tlr,hold_slack_ns,0.001652
 tlr,max_delays_ns,0.914
 tlr,period_ns,0.914
-tlr,power_mw,72.4939
-tlr,setup_slack_ns,0.005216
+tlr,power_mw,72.4936
+tlr,setup_slack_ns,0.009285
 tlr,synth_cells,75376
 tlr,timed_endpoints,90988
 tlr,wire_length_um,919193

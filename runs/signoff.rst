@@ -1,3 +1,86 @@
+Sign-off run of close-8
+=======================
+
+``close-8`` is ``make signoff`` in a fresh clone of commit 73038ad with an
+empty build folder. Against ``close-7`` the commit changes the ECO stage,
+which now raises every worst slack to its figure before the IR fixes by
+threshold-voltage swaps (``flow/eco.tcl``, runs/ir_fix.rst), lets
+``flow/corners.tcl`` take the corner list from the stage, and holds the
+views that ``make handoff`` wrote from that stage on ``close-7``'s routed
+database. It ran once, from 04:18 to 08:29 UTC, without a stop. A CI run
+(04:26 to 04:36) and a partial sign-off run of the views' build (04:21 to
+05:03) ran beside its first stages, and a release run on its build beside
+its sign-off step from 07:46. It ended::
+
+    SIGNOFF PASS tlr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: 11 passed, 0 failed, 15070 s
+
+Rebuilt passed 4 of 4: the LEF abstract and the three Liberty models that
+the run wrote equal the committed ones byte for byte. The databases of
+floorplan, scan swap, grid, placement, both IR steps, stitch and tree are
+byte for byte ``close-7``'s, and the netlist of synthesis differs only in
+the source paths of its attributes. The global-route database is 8 bytes
+shorter than ``close-7``'s, and the routed and ECO databases differ from
+``close-7``'s and from the views' build in 64 bytes at one offset; their
+logs, violation counts and timing are the same. Record is not applicable,
+since ``--record`` writes runs/signoff.csv; the file it wrote is committed
+with this record.
+
+================ ======== ==============================================
+Stage            Time     Note
+================ ======== ==============================================
+synthesis        159 s    beside a CI run of commit 73038ad
+floorplan        11 s
+scan swap        29 s
+power grid       98 s
+placement        491 s
+IR fix, straps   343 s
+scan stitch      64 s
+clock tree       502 s
+IR fix, clock    401 s    4 tree buffers moved, as in ``close-7``
+global route     1,705 s  7 hold buffers after the last legalisation
+detailed route   6,493 s  seven passes, 0 violations, peak 42.1 GB
+ECO              483 s    26 threshold-voltage swaps, no routing
+finish           238 s
+hand-off views   585 s
+sign-off         3,058 s  the command; our scripts beside and after it
+total            15,070 s 4.2 hours, ``tests/signoff.sh`` from start to end
+================ ======== ==============================================
+
+The router left 32,016, 4,593, 2,904, 81, 3, 3 and 0 violations, as in
+``close-7``. The ECO stage read the same hold miss of -0.6 ps at FF and made
+26 swaps (runs/ir_fix.rst, section With timing floors in the ECO).
+
+The run took 2,048 s longer than ``close-7``. Global and detailed routing
+took 423 and 957 s longer with nothing else running (the partial sign-off
+run had ended at 05:03, before global routing began); the cause was not
+looked into. The ECO stage now times three corners and judges each swap
+(483 s against 213 s).
+
+The views' build: before the run, ``flow/eco.tcl`` of commit e5270f9 ran by
+hand on a copy of ``close-7``'s routed database, and ``flow/finish.tcl`` and
+``flow/handoff.tcl`` after it, in a scratch folder; ``make handoff``'s views
+from there are commit 73038ad. ``signoff run signoff/tlr.toml --only
+timing,rebuilt,equiv -j 4`` on that build ended ``SIGNOFF PARTIAL``, 10 checks
+passed (rebuilt 4 of 4, equiv 6 of 6, slack 36 of 36, clocks 16 of 16, sdc,
+constrained, exceptions, electrical, parasitics and corners), with the
+slacks that ``close-8`` then gave.
+
+Figures of the sign-off command: setup at SS in func +9.3 ps (0.009285
+ns), TT +147.8, FF +192.5; shift +706.5, +774.4, +810.3; hold in both modes
++14.4 ps at SS, +7.1 at TT, +1.7 at FF; TNS 0 everywhere; port-register
+skew 29.5 ps; clock slew 48.0 ps; 89,278 cells, 16,226 um2, 919.2 mm of
+wire, 1,102,224 vias, 72.49 mW at TT (leakage 0.24 mW); IR at 1x 1.43%
+(9.99 mV); DRC 0 in the judged rules with 48,392 markers in the 15
+unjudged ones; LVS clean. Every figure but the slacks equals ``close-7``'s.
+Our scripts: core skew 62.4 ps at SS (insertion 420.9 to 483.3 ps), 48.3 at
+TT, 41.1 at FF; IR at 1.25 times the power virus VDD 1.78% (12.49 mV at
+(22.6, 92.6) um), VSS 1.56% (10.95 mV at (80.3, 92.3) um), estimates; SLVT
+12.7% (11,352 of 89,278 cells); utilization 46.53%; macro power 22.000 mW;
+own faults, four-state simulation (456 core and 167 fabric edges) and scan
+shift (16 of 16 chains).
+
+
 Sign-off run of close-7
 =======================
 

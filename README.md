@@ -12,33 +12,48 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is the released block, run `close-6`, drawn from its GDS
-(`make routed-picture`, `flow/gds_picture.py`): M2 blue, M3 red, M4 green, M5
+The picture is release 1.2's block, run `close-6`, drawn from its GDS
+(`make routed-picture`, `flow/gds_picture.py`); `close-8`'s abstract differs
+from it only on the threshold-voltage layers, so its metal is the same: M2 blue, M3 red, M4 green, M5
 amber, M6 magenta and M7 cyan, each over the one below, with the supply
 straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: release 1.2, signed off (`SIGNOFF PASS`).** Release 1.2 is
-commit fd50e3c's flow with run `close-6`'s views. Its release run
-(`signoff run signoff/tlr.toml --release` on `close-6`'s build) ended
-`SIGNOFF PASS`, 30 checks passed, rebuilt and record included, and all our
-scripts pass (runs/signoff.rst): zero router violations in seven passes, a
-timing ECO of 2 threshold-voltage swaps with no new routing, DRC clean in
-the judged rules, LVS clean, setup met at every corner (+5.2 ps at SS in
-func), hold met in both modes (+1.6 ps at FF), core clock skew 62.4 ps at
-SS, utilization 46.53%, and the worst IR drop at 1.25 times the power-virus
-power down from 2.54% to 1.78% (VDD) and from 2.18% to 1.56% (VSS).
-`close-6` was not one clean `make signoff`: its first detailed routing was
-killed for memory and ran again from the kept global route. Run `close-7`
-then ran one clean `make signoff` of release 1.2's flow (commit 1ecbe39) in
-a fresh clone on a new machine, in 3.6 hours: `SIGNOFF PASS`, 29 checks
-passed, the rebuilt views byte for byte the committed ones, every figure
-equal to `close-6`'s and all our scripts passing (runs/signoff.rst). Of
-the deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2 markers lie in the kit's layout of
-the scan flop `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4
-markers come from the router's via onto its CLK pin
-(runs/scan_flop_drc.rst).
+**Status: signed off (`SIGNOFF PASS`); release 1.2 tagged.** Release 1.2
+is commit fd50e3c's flow with run `close-6`'s views, signed off by its
+release run (`signoff run signoff/tlr.toml --release`, 30 checks passed) and
+tagged `v1.2`. Main adds an ECO stage that raises every worst slack to its
+figure before the IR fixes by threshold-voltage swaps, without new routing
+(commit e5270f9, runs/ir_fix.rst), and the views that it gives. Run `close-8`
+is one clean `make signoff` of main (commit 73038ad) in a fresh clone with
+an empty build folder, in 4.2 hours: `SIGNOFF PASS`, 29 checks passed, the
+rebuilt views byte for byte the committed ones and all our scripts passing
+(runs/signoff.rst): zero router violations in seven passes, 26
+threshold-voltage swaps, DRC clean in the judged rules, LVS clean, setup met
+at every corner (+9.3 ps at SS in func, +147.8 at TT, +192.5 at FF), hold
+met in both modes (+1.7 ps at FF), each at or above its figure before the
+IR fixes, core clock skew 62.4 ps at SS, utilization 46.53%, and the worst
+IR drop at 1.25 times the power-virus power down from 2.54% to 1.78% (VDD)
+and from 2.18% to 1.56% (VSS). Of the deck's
+markers in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2
+markers lie in the kit's layout of the scan flop `SDFHx1_ASAP7_75t_L`, one
+of each in every flop, and the V1.S.4 markers come from the router's via
+onto its CLK pin (runs/scan_flop_drc.rst).
+
+## Since release 1.2
+
+The ECO stage (`flow/eco.tcl`) now times the routed block at SS, TT and FF
+and raises each worst slack of setup, of the fabric crossing and of hold to
+a floor, its figure before the IR fixes plus 0.2 ps, by threshold-voltage
+swaps that keep every wire (runs/ir_fix.rst, section With timing floors in
+the ECO). In `close-8` it made 26 swaps. Against release 1.2's flow
+(`close-7`) setup rose at every corner (func +5.2 to +9.3 ps at SS, +135.7
+to +147.8 at TT, +185.9 to +192.5 at FF; shift +699.7 to +706.5, +768.5 to
++774.4, +807.5 to +810.3) and hold at SS and TT (+10.8 to +14.4, +5.7 to
++7.1; +1.6 to +1.7 at FF). Every figure is at or above its figure before the
+IR fixes, so the IR record shows timing no worse. Power (72.49 mW), IR drop,
+clock skew, port skew, area, wire and the SLVT share (12.7%) did not change.
 
 ## Release 1.2
 
@@ -58,10 +73,10 @@ SDC check of the sign-off command; core clock skew, scan shift through
 every chain, SLVT share, utilization, macro power and the four-state
 simulation; the hand-off views, read back (doc/integration.rst).
 
-Open (section What is open): setup lower than before the IR fixes at
-every corner (by 0.1 ps at SS and up to 9.8 ps at TT against release 1.1),
-so the IR record does not yet show timing no worse; the router's memory;
-and the four mutant survivors.
+Open in release 1.2: setup lower than before the IR fixes at every corner
+(by 0.1 ps at SS and up to 9.8 ps at TT against release 1.1), so its IR
+record did not show timing no worse (met on main since, section Since
+release 1.2); the router's memory; and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -77,20 +92,20 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +5.2 ps at SS in func, TNS 0 (+135.7 at TT, +185.9 at FF) | `close-6` |
-| Hold at FF | met | sign-off: +1.6 ps at FF, +5.7 at TT, +10.8 at SS, in both modes | `close-6` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +9.3 ps at SS in func, TNS 0 (+147.8 at TT, +192.5 at FF) | `close-8` |
+| Hold at FF | met | sign-off: +1.7 ps at FF, +7.1 at TT, +14.4 at SS, in both modes | `close-8` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,278 cells and 10 macros routed (window depth 6) | `close-6` |
-| Utilization at the outline | 46% | 46.53% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-6` |
-| SLVT share | at most 28% of cells | 12.7% of 89,278 cells (`tests/slvt_share.tcl`) | `close-6` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-6` |
-| Core clock skew | 80 ps | 62.4 ps at SS, 48.3 at TT, 41.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 420.9 to 483.3 ps at SS | `close-6` |
-| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-6` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-6` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.78%, VSS 1.56% (`flow/ir.tcl`), worst at the route banks' clock drivers along the north edge of the macro zone (2.54% and 2.18% before the IR change, `close-5`); sign-off's ir: 1.43% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-6` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-6` |
+| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,278 cells and 10 macros routed (window depth 6) | `close-8` |
+| Utilization at the outline | 46% | 46.53% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-8` |
+| SLVT share | at most 28% of cells | 12.7% of 89,278 cells (`tests/slvt_share.tcl`) | `close-8` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-8` |
+| Core clock skew | 80 ps | 62.4 ps at SS, 48.3 at TT, 41.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 420.9 to 483.3 ps at SS | `close-8` |
+| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-8` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-8` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.78%, VSS 1.56% (`flow/ir.tcl`), worst at the route banks' clock drivers along the north edge of the macro zone (2.54% and 2.18% before the IR change, `close-5`); sign-off's ir: 1.43% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-8` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-8` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -105,21 +120,10 @@ with its fault (20 s) beside them.
 
 ## What is open
 
-- IR: the fix now moves the power virus's worst buffer, and the worst
-  points are the BUFx12 drivers of the route banks' clock pins along the
-  north edge of the macro zone, 37 to 48 um from the nearest bump (VDD
-  1.78%, VSS 1.56% at 1.25x). Setup after the change is lower by 0.1 ps at
-  SS and up to 9.8 ps at TT than before it, so the IR record does not show
-  timing "no worse" for setup (runs/ir_fix.rst). On `close-7`'s final
-  database five endpoints lie below the figures from before the fixes: one
-  setup endpoint at SS (`u_egress/tx_data[19]`, +5.2 ps, RVT cells), three
-  at TT and two at FF behind the `rst_n` port (already SLVT buffers), and
-  one scan input for hold at SS (+10.8 ps against +13.4). No ECO for them
-  has been written.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
-  pass and peaks at 41.5 GB, whatever the thread count or allocator
-  setting (runs/route.rst, section Router memory); what it keeps is inside
-  the router. Routing must run alone on this machine.
+  pass and peaks at 41.5 GB (42.1 GB in `close-8`), whatever the thread
+  count or allocator setting (runs/route.rst, section Router memory); what
+  it keeps is inside the router. Routing must run alone on this machine.
 - Hold buffers: all lie on paths from input ports or on scan-shift paths,
   most on the ingress registers behind `rx_*` (runs/hold.rst); their cause
   is the ports' minimum budget.
