@@ -610,8 +610,11 @@ at TT, as in ``close-7``), at 1.25 times the power::
 the same worst points and figures as ``close-6`` and ``close-7``, and
 sign-off's ir check read 1.43% at 1x. Core clock skew (tests/clock_skew.tcl)
 stayed at 62.4 ps at SS, 48.3 at TT and 41.1 at FF, port-register skew at
-29.5 ps and clock slew at 48.0 ps (sign-off's clocks check); the four clock
-buffers moved to RVT lie under registers that were early. The SLVT share
+29.5 ps and clock slew at 48.0 ps (sign-off's clocks check): the four clock
+buffers moved to RVT clock the group-select registers, which the clock
+reached early (``group_select[3][0]`` at 293.9 ps and ``[5][0]`` at 304.4 ps
+at TT on ``close-7``, in the same report as the ports' reference register
+at 351.6 ps). The SLVT share
 stayed at 12.7% of 89,278 cells. These figures rest on the typical-only
 SRAM models and are estimates.
 

@@ -35,7 +35,10 @@ at every corner (+9.3 ps at SS in func, +147.8 at TT, +192.5 at FF), hold
 met in both modes (+1.7 ps at FF), each at or above its figure before the
 IR fixes, core clock skew 62.4 ps at SS, utilization 46.53%, and the worst
 IR drop at 1.25 times the power-virus power down from 2.54% to 1.78% (VDD)
-and from 2.18% to 1.56% (VSS). Of the deck's
+and from 2.18% to 1.56% (VSS). A release run on `close-8`'s build failed
+sign-off's rtl check in the item that only `--release` makes, a comparison
+with an optimised elaboration of the RTL (33 registers of lookup pipe B
+without partner), so main is not yet a release. Of the deck's
 markers in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2
 markers lie in the kit's layout of the scan flop `SDFHx1_ASAP7_75t_L`, one
 of each in every flop, and the V1.S.4 markers come from the router's via
@@ -111,15 +114,22 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on the specification's macro power, so they are estimates. `make ci`
-passed 7 of 7 checks in a clean clone with an empty HOME (commit cb3a3e0)
-in 506 s on a newly started machine, at the lowest priority: the flow to
-global placement took 398 s, the early sign-off run 95 s and the floorplan
-check 13 s, with the function checks (173 s), the four-state simulation
-(7 s), the window-depth simulations (167 s) and the CRC equivalence proof
-with its fault (20 s) beside them.
+passed 7 of 7 checks in a clean clone with an empty HOME (commit 8442852,
+the `close-8` records) in 578 s at the lowest priority, beside a release
+run: the flow to global placement took 471 s, the early sign-off run 92 s
+and the floorplan check 15 s, with the function checks (195 s), the
+four-state simulation (9 s), the window-depth simulations (198 s) and the
+CRC equivalence proof with its fault (27 s) beside them.
 
 ## What is open
 
+- Release of main: `signoff run signoff/tlr.toml --release` on `close-8`'s
+  build failed the rtl check's comparison with an optimised elaboration of
+  the RTL (1,581 registers' next states differ; lookup pipe B's
+  `read_pending` and `tbl_rdata` have no partner in it, and
+  `u_parser.parsed_rank[1][1]` none in the netlist), while the run without
+  `--release` passed rtl 7 of 7 on the same netlist (runs/signoff.rst). Not
+  yet looked into; release 1.2 stays the tagged release.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB (42.1 GB in `close-8`), whatever the thread
   count or allocator setting (runs/route.rst, section Router memory); what
