@@ -155,13 +155,14 @@ gives the full rules, in short:
   ignored and the credit count, ``CONTROL.enable`` and every counter are 0.
   Flits inside the block are lost and the tables keep their contents. The
   fabric side keeps answering, with ERROR for core registers and tables
-  once ``STATUS.core_up`` has fallen. After release, a credit pulse in the
-  first cycle counts, and traffic starts when software writes
+  once ``STATUS.core_up`` has fallen. After release, credits are counted as
+  given under Credits, and traffic starts when software writes
   ``CONTROL.enable``.
 - ``hresetn`` alone: ``ahb_readyout`` is 1 and ``ahb_resp`` OKAY, transfers
   are ignored, and traffic, lookups and counters carry on. After release a
-  transfer in the first cycle is taken; the first access to a core register
-  or table waits at most 24 ``hclk`` cycles.
+  transfer in the first cycle is taken, and the first access to a core
+  register or table takes at most 24 ``hclk`` cycles more than the same
+  access takes without the reset.
 
 Port timing
 -----------
@@ -175,7 +176,7 @@ the top level that balances its facing registers to the block's clock
 latency (section Hand-off views) meets them as written. The minimum budgets
 are 0 ps: an input may change at the mean clock arrival and must stay
 stable until the hold time of the capturing register, which the block's
-hold buffers on the input paths provide (runs/hold.rst).
+hold buffers on the input paths provide (run records, Hold buffers by cause).
 
 =========================== ====== ======== =========== ============ =================== ======
 Ports                       Mode   Clock    Input delay Output delay Driver assumed      Load
@@ -211,15 +212,15 @@ Credits
 The switch core's buffer for this port holds 8 beats. The block's credit
 count is 0 while ``rst_n`` is low, and ``tx_credit`` is ignored then. After
 the core reset ends, the switch core grants its buffer with one credit pulse
-per beat, and a pulse in the first cycle after release is counted. The
-switch core must never return a credit that would raise the count above 8.
+per beat. A credit sampled at the first edge that samples ``rst_n`` high is
+counted. The switch core must never return a credit that would raise the
+count above 8.
 
-Back-to-back flits carry at most eight beats in any ten consecutive cycles.
-The rate therefore holds when a beat's credit is back in the block's count
-within ten cycles of the edge that loaded the beat into the tx register. The
-block takes about three of those cycles itself (estimate), which leaves the
-switch core about seven from sampling a beat to returning its credit. The
-12-cycle latency bound applies to a flit that finds at least 5 credits.
+Back-to-back flits carry up to nine beats in ten consecutive cycles. The rate
+holds when the switch core returns each credit within seven cycles of
+sampling its beat. The 12-cycle latency bound applies only to an uncontended
+flit (interface specification, section Latency), which among other
+conditions finds at least 5 credits when its beat 0 is taken.
 
 AHB-Lite
 --------
@@ -229,12 +230,14 @@ Connect ``ahb_sel`` to HSEL, ``ahb_ready`` to the bus's HREADY and
 only, treats each beat of a burst as a single transfer, and accepts writes
 only with ``ahb_prot[1]`` set. ID and STATUS answer with no wait state.
 Accesses to the control register, the counters and the tables cross to
-``clk`` and hold the bus with wait states. A route access can wait up to 16
-core cycles for its bank under full traffic, and the first core access after
-``hresetn`` can wait up to 24 ``hclk`` cycles. While the core is in reset
-those accesses get ERROR, and ``STATUS.core_up`` tells software when the core
-is up again. The register map and the ERROR cases are in the interface
-specification (sections AHB-Lite and Registers).
+``clk`` and hold the bus with wait states. A bus time-out must allow for the
+longest of them, 17 ``hclk`` cycles from the address phase to the response
+with the wait for a route bank included. An access that a core reset ends
+with ERROR, and the first core access after ``hresetn``, can take longer
+(interface specification, sections AHB-Lite and Fabric reset alone). While
+the core is in reset those accesses get ERROR, and ``STATUS.core_up`` tells
+software when the core is up again. The register map and the ERROR cases
+are in the interface specification (sections AHB-Lite and Registers).
 
 Test
 ----
@@ -250,7 +253,7 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 are on ``clk`` and balanced at about 1,200 flops each
 (estimate), and chain 15 is on ``hclk`` with about 150. Both clocks run
 during shift, and all clock gates are open while ``scan_en`` is 1. The
-measured chain lengths are in runs/.
+measured chain lengths are in the run records.
 
 Hand-off views
 --------------
@@ -279,7 +282,7 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-8`` (runs/signoff.rst; views/ holds its models), the
+From run ``close-8`` (run records, Sign-off run of close-8; views/ holds its models), the
 models give:
 
 ====== =========== =========== ============ ============
@@ -327,5 +330,5 @@ VSS    1.56% at (80.3, 92.3) um               rail)
 Both lie at the BUFx12 drivers of route banks' clock pins along the north
 edge of the macro zone, 37 to 48 um from the nearest bump of their net,
 where the power density is under the die's average: the drop there is the
-grid's (runs/ir_fix.rst). The figures rest on the typical-only SRAM models and the
+grid's (run records, IR hot-spot fix). The figures rest on the typical-only SRAM models and the
 specification's macro power, so they are estimates.

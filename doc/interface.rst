@@ -59,7 +59,7 @@ Code  Kind        Meaning
 0     idle        holds nothing; its data is ignored
 1     transaction slots hold field headers, field data or idle slots
 2     control     link-layer content, carried unparsed
-3     reserved    treated exactly as control
+3     reserved    treated as control, but leaves as kind 3
 ===== =========== ================================================
 
 Sector 19 (beat 4, sector 3) is the trailer. It is never parsed and never
@@ -169,11 +169,13 @@ interleaved with another flit. Output sectors 0 to 18 hold, in order:
 2. the occupied sectors of the input flit, in input order, rewritten;
 3. idle sectors up to sector 18.
 
-Output sector 19 is the input trailer with the new CRC. Pad and idle sectors
-have kind 0 and all data bits zero. Because pads come only ahead of the first
-occupied sector, no idle sector separates a header from its data. A receiver
-that skips idle sectors, as the parser above does, reads the same fields in
-the same order either way.
+Output sector 19 is the input trailer with the new CRC. Every occupied sector
+keeps its kind code. In the occupied sectors, idle slots and every bit that
+is not part of a field are carried unchanged. Pad and idle sectors have kind
+0 and all data bits zero. Because pads come only ahead of the first occupied
+sector, no idle sector separates a header from its data. A receiver that
+skips idle sectors, as the parser above does, reads the same fields in the
+same order either way.
 
 The CRC is the remainder of *M*\ (x) · x\ :sup:`32` divided by the CRC-32
 polynomial 0x04C11DB7 (with its x\ :sup:`32` term), with no initial value and
@@ -213,8 +215,9 @@ count (1 on beats 1 to 4, or 0 on beat 0) is counted in ``FRAMING`` and is
 otherwise handled by the count.
 
 ``rx_ready`` is low while ``rst_n`` is low, and from reset until traffic is
-enabled (``CONTROL.enable``). Clearing ``CONTROL.enable`` stops new flits: a
-flit whose beat 0 has been taken is still taken whole.
+enabled (``CONTROL.enable``). Clearing ``CONTROL.enable`` stops new flits. No
+beat 0 is taken after the write's response, and a flit whose beat 0 has been
+taken is still taken whole.
 
 Egress (block to switch core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,9 +271,20 @@ An ERROR response takes two cycles, as AHB-Lite requires. A transfer gets
 ERROR when its size is not 2, its address is not word aligned, its address is
 not in the register map, it writes a read-only register, it writes without
 ``ahb_prot[1]`` set, or it reaches a core register while the core is in reset
-(as the fabric sees it, ``STATUS.core_up`` = 0). Registers in the fabric
-domain answer with no wait state. A core register or table answers after the
-crossing, with wait states.
+(as the fabric sees it, ``STATUS.core_up`` = 0). An ERROR for size,
+alignment, an unmapped address, a read-only register, an unprivileged write,
+or ``STATUS.core_up`` at 0 at the address phase starts with no wait state.
+
+Registers in the fabric domain answer with no wait state. A core register or
+table answers after the crossing, with wait states, and its response ends at
+most 17 ``hclk`` cycles after the address phase (16 wait states). The longest
+case is a route access that waits the full 16 ``clk`` cycles for its bank
+(see Tables) and follows another core access, so that its request must first
+wait for the previous handshake to return to idle. With the paths into the
+synchronizers at the 914 ps limit of the crossing, its four passes through
+them give 16 wait states (the testbench measures 14 in RTL simulation, where
+those paths have no delay). An access that a core reset ends with ERROR can
+take up to two cycles more.
 
 Test
 ~~~~
@@ -305,9 +319,11 @@ Address       Name         Access   Domain Notes
 ``CONTROL.enable`` resets to 0 with the core. Writing ``CONTROL.clear`` as 1
 sets every counter to 0 in one core cycle, and events in that cycle are lost.
 
-``STATUS.core_up`` is the fabric's view of the core reset: it falls within 4
-``hclk`` cycles after ``rst_n`` falls and rises within 4 ``hclk`` cycles after
-``rst_n`` rises.
+``STATUS.core_up`` is the fabric's view of the core reset. It follows
+``rst_n`` with a delay that is counted from the ``clk`` edge that samples the
+new level of ``rst_n``. A STATUS read or core access whose address phase is
+taken at the fifth ``hclk`` edge after that edge, or later, sees the new
+state.
 
 Counters
 ~~~~~~~~
@@ -329,6 +345,13 @@ Address Name               Counts
 0x0120  FRAMING            beats whose ``rx_sof`` disagreed with the count
 ======= ================== ==================================================
 
+Each event is counted no later than 8 ``clk`` cycles after the port edge that
+shows it. For ``FLITS_IN`` and ``FRAMING`` that is the edge that takes the
+beat, for ``FLITS_OUT`` the edge at which the switch core samples beat 4, and
+for a field the edge at which it samples the output beat that carries the
+field's header. A field is not counted before the input beat that carries
+its header is taken.
+
 Tables
 ~~~~~~
 
@@ -338,8 +361,8 @@ write, needs a cycle in which the macro holding the entry is not read by a
 lookup:
 
 - A route access waits for a cycle in which neither pipe reads the entry's
-  bank (256 entries each). After 16 cycles without one, it takes the next
-  lookup cycle, and no lookup is issued in that cycle.
+  bank (entry *i* lies in bank *i*\ [9:8]). After 16 cycles without one, it
+  takes the next lookup cycle, and no lookup is issued in that cycle.
 - A partition access takes the next lookup cycle.
 
 Each taken cycle delays every later lookup by one cycle, so under full
@@ -364,10 +387,15 @@ Latency
 ~~~~~~~
 
 Let beat 0 of a flit be taken at edge *t*\ :sub:`0`. The flit is
-*uncontended* when no earlier flit is still inside the block at
-*t*\ :sub:`0`, the credit count is at least 5, and no table access is in
-progress. An uncontended flit's first beat is sampled by the switch core
-(``tx_valid`` and ``tx_sof`` at 1) at edge *t*\ :sub:`0` + 12 or earlier.
+*uncontended* when three conditions hold. No earlier flit is still inside the
+block at *t*\ :sub:`0`, meaning that the switch core has sampled beat 4 of
+every earlier flit. The credit count just after edge *t*\ :sub:`0` is at
+least 5. No table access is in progress at *t*\ :sub:`0`, which means that no
+``ROUTE`` or ``PARTITION`` transfer has had its address phase without yet
+getting its response. An uncontended flit's first beat is sampled by the
+switch core (``tx_valid`` and ``tx_sof`` at 1) at edge *t*\ :sub:`0` + 12 or
+earlier. A table access that starts after *t*\ :sub:`0` leaves this bound in
+force.
 
 An output beat is sent when its four sectors are ready or all the occupied
 sectors that remain in the flit are. The first beat has a deadline as well:
@@ -398,17 +426,18 @@ Counter read and an increment in the same cycle The read returns the value befor
 Counter read and ``CONTROL.clear``              Served in AHB order.
 Credit returned while a beat is sent            The count is unchanged.
 AHB access while the core is in reset           ERROR, once ``STATUS.core_up`` is 0. An
-                                                access already waiting on the crossing
-                                                when the core enters reset ends with
-                                                ERROR.
+                                                access that the core completed before the
+                                                reset may end with OKAY and its data. Any
+                                                other access waiting on the crossing ends
+                                                with ERROR.
 Fabric reset during a table access              The core completes the access with the
                                                 address and data it took at the request,
                                                 or the request had not been raised and
                                                 nothing is written. It is never made with
                                                 cleared or mixed values. The AHB transfer
                                                 gets no response.
-Core reset during a table access                The access is not made, or is made whole.
-                                                The AHB transfer gets ERROR.
+Core reset during a table access                The access is made whole or not at all.
+                                                The AHB transfer ends as in the row above.
 =============================================== ===========================================
 
 Resets
@@ -420,15 +449,17 @@ Core reset alone
 While ``rst_n`` is low, ``rx_ready`` and ``tx_valid`` are 0, ``tx_credit`` is
 ignored, the credit count is 0, ``CONTROL.enable`` is 0 and every counter is
 0. Every flit inside the block is lost, and the link layer must start again
-with a new flit. Tables keep their contents. The fabric side keeps running:
+with a new flit. Beats of a flit that the reset cuts may already have been
+sent. The switch core discards a flit that a new ``tx_sof`` interrupts before
+its beat 4. Tables keep their contents. The fabric side keeps running:
 fabric registers answer, and an access to a core register or table gets ERROR
 once ``STATUS.core_up`` has fallen. An access already waiting on the crossing
-ends with ERROR.
+ends as given in Where requests meet.
 
-After ``rst_n`` rises, a credit pulse in the first cycle is counted. Traffic
-starts when ``CONTROL.enable`` is written as 1. An AHB access that reaches a
-core register within 4 ``hclk`` cycles after release may still get ERROR,
-and a later one is served.
+After ``rst_n`` rises, a credit sampled at the first edge that samples
+``rst_n`` high is counted. Traffic starts when ``CONTROL.enable`` is written
+as 1. Until ``STATUS.core_up`` shows the release (see Registers), an access to
+a core register or table can still get ERROR.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -438,5 +469,5 @@ transfers are ignored. Traffic, lookups and counters carry on. After
 ``hresetn`` rises, a transfer in the first cycle is taken. A transfer that
 reaches a core register or table is held with wait states until the core side
 of the crossing has been idle for 4 ``hclk`` cycles, so that an access begun
-before the reset cannot meet it. That adds at most 24 ``hclk`` cycles to the
-first access after the reset.
+before the reset cannot meet it. The first such access takes at most 24
+``hclk`` cycles more than the same access takes without the reset.
