@@ -63,7 +63,9 @@
       "+test=tables",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=packing_rate",
+      "+test=deadline_wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,6 +49,9 @@ module tlr #(
 
   localparam int ENTRY_BITS = $clog2(HOLD_BEATS);
 
+  // age of the six-bit cycle count at beat 0's deadline
+  localparam logic [5:0] DEADLINE_AGE = 6'd10;
+
   // Scan chains are stitched after placement, and every beat is served as
   // a single transfer, so these inputs have no load in the RTL.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -108,11 +111,14 @@ module tlr #(
   logic [3:0]            head_keep;
   logic [9:0]            head_seq;
   logic [5:0]            head_stamp;
+  logic                  head_late;
+  logic                  head_rest_empty;
   logic                  head_pop;
   logic [5:0]            cycle;
 
   tlr_ingress #(
-    .HOLD_BEATS(HOLD_BEATS)
+    .HOLD_BEATS(HOLD_BEATS),
+    .DEADLINE_AGE(DEADLINE_AGE)
   ) u_ingress (
     .clk,
     .rst_n,
@@ -147,6 +153,8 @@ module tlr #(
     .head_keep,
     .head_seq,
     .head_stamp,
+    .head_late,
+    .head_rest_empty,
     .head_pop,
     .cycle,
     .ev_flit_in,
@@ -226,10 +234,6 @@ module tlr #(
   logic [25:0] result_b_header;
 
   // Pipe B's copy is written with pipe A's, but reads are served from A.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] tbl_rdata_b;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   tlr_lookup u_lookup_a (
     .clk,
     .rst_n,
@@ -252,7 +256,9 @@ module tlr #(
     .result_header(result_a_header)
   );
 
-  tlr_lookup u_lookup_b (
+  tlr_lookup #(
+    .READS(1'b0)
+  ) u_lookup_b (
     .clk,
     .rst_n,
     .key_valid(key_b_valid),
@@ -265,7 +271,9 @@ module tlr #(
     .tbl_write,
     .tbl_index,
     .tbl_wdata,
-    .tbl_rdata(tbl_rdata_b),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .tbl_rdata(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .result_keep(result_b_keep),
     .result_drop_route(result_b_drop_route),
     .result_drop_partition(result_b_drop_partition),
@@ -283,8 +291,12 @@ module tlr #(
   logic [2:0]    rw_beat;
   logic [9:0]    rw_seq;
   logic [5:0]    rw_stamp;
+  logic          rw_late;
+  logic          rw_rest_empty;
 
-  tlr_rewrite u_rewrite (
+  tlr_rewrite #(
+    .DEADLINE_AGE(DEADLINE_AGE)
+  ) u_rewrite (
     .clk,
     .rst_n,
     .scan_en,
@@ -299,6 +311,9 @@ module tlr #(
     .head_keep,
     .head_seq,
     .head_stamp,
+    .head_late,
+    .head_rest_empty,
+    .cycle,
     .head_pop,
     .flit_departed,
     .issue_valid,
@@ -325,6 +340,8 @@ module tlr #(
     .rw_beat,
     .rw_seq,
     .rw_stamp,
+    .rw_late,
+    .rw_rest_empty,
     .ev_kept,
     .ev_drop_route,
     .ev_drop_part,
@@ -367,8 +384,16 @@ module tlr #(
   logic [1023:0] beat_data;
   logic [7:0]    beat_kind;
 
+  // beat on the rw interface next cycle: the one held, else the oldest entry
+  logic [3:0] upcoming_keep;
+  logic [2:0] upcoming_beat;
+
+  assign upcoming_keep = (rw_valid && !rw_ready) ? rw_keep : head_keep;
+  assign upcoming_beat = (rw_valid && !rw_ready) ? rw_beat : head_beat;
+
   tlr_xbar #(
-    .WINDOW_SECTORS(WINDOW_SECTORS)
+    .WINDOW_SECTORS(WINDOW_SECTORS),
+    .DEADLINE_AGE(DEADLINE_AGE)
   ) u_xbar (
     .clk,
     .rst_n,
@@ -379,7 +404,11 @@ module tlr #(
     .rw_beat,
     .rw_seq,
     .rw_stamp,
+    .rw_late,
+    .rw_rest_empty,
     .cycle,
+    .upcoming_keep,
+    .upcoming_beat,
     .entry_data,
     .entry_kind,
     .ready_next,

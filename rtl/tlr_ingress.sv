@@ -6,6 +6,7 @@
 
 module tlr_ingress #(
   parameter int HOLD_BEATS = 12,
+  parameter logic [5:0] DEADLINE_AGE = 6'd10,
   localparam int ENTRY_BITS = $clog2(HOLD_BEATS)
 ) (
   input  logic                  clk,
@@ -49,6 +50,8 @@ module tlr_ingress #(
   output logic [3:0]            head_keep,
   output logic [9:0]            head_seq,
   output logic [5:0]            head_stamp,
+  output logic                  head_late,
+  output logic                  head_rest_empty,
   input  logic                  head_pop,
 
   output logic [5:0]            cycle,
@@ -81,6 +84,7 @@ module tlr_ingress #(
   logic [COUNT_BITS-1:0] classified;
   logic [9:0]            flit_seq [4];
   logic [5:0]            flit_stamp [4];
+  logic [3:0]            flit_late;
 
   logic [1023:0]         entry_data [HOLD_BEATS];
   logic [7:0]            entry_kind [HOLD_BEATS];
@@ -158,6 +162,20 @@ module tlr_ingress #(
     if (in_valid && in_beat == 3'd0) begin
       flit_seq[in_flit] <= in_seq;
       flit_stamp[in_flit] <= in_stamp;
+    end
+  end
+
+  // Beat 0's deadline is an age from the six-bit stamp, which wraps. We note once and
+  // for good that the deadline has passed, so a flit held longer than the count's span
+  // still has its first beat sent padded. Like the stamp, the bit is written at beat 0
+  // and needs no reset.
+  always_ff @(posedge clk) begin
+    for (int flit = 0; flit < 4; flit++) begin
+      if (in_valid && in_beat == 3'd0 && in_flit == 2'(flit)) begin
+        flit_late[flit] <= 1'b0;
+      end else if (cycle - flit_stamp[flit] + 6'd1 >= DEADLINE_AGE) begin
+        flit_late[flit] <= 1'b1;
+      end
     end
   end
 
@@ -295,6 +313,7 @@ module tlr_ingress #(
   logic [2:0]            beat_at_next;
   logic [1:0]            flit_at_head;
   logic [1:0]            flit_at_next;
+  logic [3:0]            keep_at_next;
 
   assign next_select = {read_select[HOLD_BEATS-2:0], read_select[HOLD_BEATS-1]};
 
@@ -312,6 +331,7 @@ module tlr_ingress #(
     beat_at_next = '0;
     flit_at_head = '0;
     flit_at_next = '0;
+    keep_at_next = '0;
     for (int entry = 0; entry < HOLD_BEATS; entry++) begin
       for (int sector = 0; sector < 4; sector++) begin
         for (int group = 0; group < GROUPS; group++) begin
@@ -330,6 +350,7 @@ module tlr_ingress #(
       beat_at_next = beat_at_next | ({3{next_select[entry]}} & entry_beat[entry]);
       flit_at_head = flit_at_head | ({2{read_select[entry]}} & entry_flit[entry]);
       flit_at_next = flit_at_next | ({2{next_select[entry]}} & entry_flit[entry]);
+      keep_at_next = keep_at_next | ({4{next_select[entry]}} & entry_keep[entry]);
     end
   end
 
@@ -354,6 +375,10 @@ module tlr_ingress #(
   assign head_context = head_flit[0];
   assign head_seq = flit_seq[head_flit];
   assign head_stamp = flit_stamp[head_flit];
+  assign head_late = flit_late[head_flit];
+
+  // head is beat 3, and its flit's beat 4 is classified and holds no occupied sector
+  assign head_rest_empty = (head_beat == 3'd3) && (classified >= COUNT_BITS'(2)) && (keep_at_next == 4'd0);
 
   // buffer bounds
   always_ff @(posedge clk) begin

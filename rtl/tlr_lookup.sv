@@ -4,7 +4,9 @@
 // result register. The keep decision and the rebased tag are formed from that register
 // for the rewrite to store, and table accesses use the macros in cycles granted to them.
 
-module tlr_lookup (
+module tlr_lookup #(
+  parameter bit READS = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -125,21 +127,26 @@ module tlr_lookup (
 
   // table read data
   // A route access reads only its own bank, so the word comes from that bank even when a
-  // lookup reads another bank in the same cycle.
-  logic read_pending;
+  // lookup reads another bank in the same cycle. Reads are answered by one pipe only, and
+  // the other builds no read register.
+  if (READS) begin : g_read
+    logic read_pending;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= tbl_go & !tbl_write;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pending <= 1'b0;
+      end else begin
+        read_pending <= tbl_go & !tbl_write;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      tbl_rdata <= tbl_route ? route_rdata[tbl_index[9:8]] : {4'd0, part_rdata};
+    always_ff @(posedge clk) begin
+      if (read_pending) begin
+        tbl_rdata <= tbl_route ? route_rdata[tbl_index[9:8]] : {4'd0, part_rdata};
+      end
     end
+  end else begin : g_no_read
+    assign tbl_rdata = '0;
   end
 
 endmodule

@@ -5,7 +5,9 @@
 // Headers of kept fields get their new accelerator, tag and port, and the header and data
 // slots of dropped fields are cleared, before the beat is registered on the rw interface.
 
-module tlr_rewrite (
+module tlr_rewrite #(
+  parameter logic [5:0] DEADLINE_AGE = 6'd10
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -22,6 +24,9 @@ module tlr_rewrite (
   input  logic [3:0]    head_keep,
   input  logic [9:0]    head_seq,
   input  logic [5:0]    head_stamp,
+  input  logic          head_late,
+  input  logic          head_rest_empty,
+  input  logic [5:0]    cycle,
   output logic          head_pop,
   output logic          flit_departed,
 
@@ -54,6 +59,8 @@ module tlr_rewrite (
   output logic [2:0]    rw_beat,
   output logic [9:0]    rw_seq,
   output logic [5:0]    rw_stamp,
+  output logic          rw_late,
+  output logic          rw_rest_empty,
 
   // counter events
   output logic [1:0]    ev_kept,
@@ -259,6 +266,7 @@ module tlr_rewrite (
     rw_beat <= head_beat;
     rw_seq <= head_seq;
     rw_stamp <= head_stamp;
+    rw_rest_empty <= head_rest_empty;
   end
 
   always_ff @(posedge clk) begin
@@ -266,6 +274,15 @@ module tlr_rewrite (
       rw_valid <= 1'b0;
     end else begin
       rw_valid <= head_pop | (rw_valid & !rw_ready);
+    end
+  end
+
+  // deadline passed, kept while the beat waits
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      rw_late <= head_late;
+    end else if (cycle - rw_stamp + 6'd1 >= DEADLINE_AGE) begin
+      rw_late <= 1'b1;
     end
   end
 

@@ -2,13 +2,14 @@
 //
 // Each cycle the crossbar builds the head flit's next output beat from the
 // window and from the beat arriving in the same cycle, and sends it when four
-// sectors are there, when the flit has nothing more to come, or, padded at its
-// front, when beat 0 reaches its deadline. The selects are registered a cycle
+// sectors are there, when the flit has no more occupied sectors to come, or,
+// padded at its front, when beat 0 reaches its deadline. The selects are registered a cycle
 // ahead. Because the late rw_keep decides whether a beat leaves, we work out
 // the next state for a held and for a sent beat and pick one with beat_send.
 
 module tlr_xbar #(
-    parameter int WINDOW_SECTORS = 8
+    parameter int WINDOW_SECTORS = 8,
+    parameter logic [5:0] DEADLINE_AGE = 6'd10
 ) (
     input  logic                              clk,
     input  logic                              rst_n,
@@ -21,7 +22,13 @@ module tlr_xbar #(
     input  logic [2:0]                        rw_beat,
     input  logic [9:0]                        rw_seq,
     input  logic [5:0]                        rw_stamp,
+    input  logic                              rw_late,
+    input  logic                              rw_rest_empty,
     input  logic [5:0]                        cycle,
+
+    // the beat on the rw interface in the next cycle, if any
+    input  logic [3:0]                        upcoming_keep,
+    input  logic [2:0]                        upcoming_beat,
 
     // window
     input  logic [WINDOW_SECTORS-1:0][255:0]  entry_data,
@@ -42,20 +49,17 @@ module tlr_xbar #(
 
     localparam int COUNT_WIDTH = $clog2(WINDOW_SECTORS + 5);
 
-    // rw_stamp is the value cycle takes at the edge t0 that captures beat 0,
-    // so the cycle that ends at edge t0 + 11, the last one to load beat 0,
-    // has age 10
-    localparam logic [5:0] DEADLINE_AGE = 6'd10;
-
     typedef struct packed {
         logic                   active;
         logic                   done;
+        logic                   sectors_in;
         logic [COUNT_WIDTH-1:0] count;
     } flit_state_t;
 
     typedef struct packed {
         logic [9:0] seq;
         logic [5:0] stamp;
+        logic       late;
     } flit_tag_t;
 
     typedef struct packed {
@@ -99,7 +103,9 @@ module tlr_xbar #(
     tags_t                          tags_next;
 
     logic                           last_in;
+    logic                           sectors_end;
     logic [2:0]                     occupied_count;
+    logic [2:0]                     upcoming_length;
     logic [3:0]                     input_at_least;
     logic [3:0]                     head_short;
     flit_tag_t                      incoming_tag;
@@ -109,6 +115,7 @@ module tlr_xbar #(
     logic                           second_take;
     logic                           third_take;
     logic                           complete;
+    logic                           sectors_in;
     logic                           live;
     logic                           final_beat;
     logic                           full;
@@ -122,9 +129,17 @@ module tlr_xbar #(
 
     // incoming beat
     assign last_in = rw_beat == 3'd4;
+
+    // Beat 3 tells us when beat 4 holds no occupied sector, so the flit's
+    // last sectors can leave a cycle before its trailer arrives.
+    assign sectors_end = last_in || rw_rest_empty;
     assign occupied_count = ones(rw_keep);
     assign incoming_tag.seq = rw_seq;
     assign incoming_tag.stamp = rw_stamp;
+    assign incoming_tag.late = rw_late;
+
+    // entries that the next beat will take, trailer included
+    assign upcoming_length = ones({upcoming_keep[3] || upcoming_beat == 3'd4, upcoming_keep[2:0]});
 
     // more than k occupied sectors
     always_comb begin
@@ -149,11 +164,12 @@ module tlr_xbar #(
 
     // send decision
     assign complete = control.head.done || (head_take && last_in);
+    assign sectors_in = control.head.sectors_in || (head_take && sectors_end);
     assign live = control.head.active || head_take;
     assign final_beat = control.head_beat == 3'd4;
     assign full = control.head.count >= COUNT_WIDTH'(4)
                   || (head_take && (head_short & input_at_least) != 4'd0);
-    assign beat_send = tx_can && live && (final_beat ? complete : (control.armed || complete || full));
+    assign beat_send = tx_can && live && (final_beat ? complete : (control.armed || sectors_in || full));
 
     assign beat_first = control.head_beat == 3'd0;
     assign beat_last = final_beat;
@@ -165,6 +181,7 @@ module tlr_xbar #(
 
         control_t                  next;
         tags_t                     next_tags;
+        tags_t                     kept_tags;
         logic                      ready;
         logic [COUNT_WIDTH-1:0]    available;
         logic [2:0]                sent_sectors;
@@ -178,6 +195,8 @@ module tlr_xbar #(
         logic [WINDOW_SECTORS-1:0] read_pointer;
         logic                      to_head_new;
         logic [5:0]                age;
+        logic [5:0]                second_age;
+        logic                      late;
         logic                      armed;
         logic [3:0][3:0]           offset_select;
         logic [3:0][WINDOW_SECTORS-1:0] window_select;
@@ -207,15 +226,18 @@ module tlr_xbar #(
         always_comb begin
             head_after.active = live;
             head_after.done = complete;
+            head_after.sectors_in = sectors_in;
             head_after.count = available - (SENT ? COUNT_WIDTH'(sent_sectors) : '0);
 
             second_after.active = control.second.active || second_take;
             second_after.done = control.second.done || (second_take && last_in);
+            second_after.sectors_in = control.second.sectors_in || (second_take && sectors_end);
             second_after.count = control.second.count
                                  + (second_take ? COUNT_WIDTH'(occupied_count) : '0);
 
             third.active = third_take;
             third.done = third_take && last_in;
+            third.sectors_in = third_take && sectors_end;
             third.count = third_take ? COUNT_WIDTH'(occupied_count) : '0;
 
             if (SENT && final_beat) begin
@@ -236,12 +258,21 @@ module tlr_xbar #(
         assign read_pointer = rotate(control.read_pointer, consumed);
         assign to_head_new = !(head.active && head.done);
 
-        // Deadline of beat 0, a cycle ahead. The age wraps at 64, so a flit
-        // that a credit stall holds longer waits for four sectors again,
-        // which the pad rule allows.
+        // Deadline of beat 0, a cycle ahead. rw_stamp is the value cycle
+        // takes at the edge t0 that captures beat 0, so the cycle that ends
+        // at edge t0 + 11, the last one to load beat 0, has age 10. The age
+        // wraps at 64, so each tag keeps a sticky bit once it has passed.
         assign age = cycle - next_tags.head.stamp + 6'd1;
-        assign armed = head.active && !head.done && head_beat == 3'd0
-                       && head.count < COUNT_WIDTH'(4) && age >= DEADLINE_AGE;
+        assign second_age = cycle - next_tags.second.stamp + 6'd1;
+        assign late = next_tags.head.late || age >= DEADLINE_AGE;
+        assign armed = head.active && !head.sectors_in && head_beat == 3'd0
+                       && head.count < COUNT_WIDTH'(4) && late;
+
+        always_comb begin
+            kept_tags = next_tags;
+            kept_tags.head.late = late;
+            kept_tags.second.late = next_tags.second.late || second_age >= DEADLINE_AGE;
+        end
 
         // Output sector j takes window entry read_pointer + d. A padded beat 0
         // puts the window's sectors last, and beat 4 puts the trailer in sector 3.
@@ -285,9 +316,10 @@ module tlr_xbar #(
         assign next.input_select = input_select;
         assign next.trailer_select = trailer_select;
 
-        // Room for a whole beat next cycle, counting the entries that cycle
-        // is sure to free. A beat for the head flit always fits when a beat
-        // can leave, because the head flit then takes at least what it adds.
+        // Room for the next beat's sectors and trailer, counting the entries
+        // that the next cycle is sure to free. A beat for the head flit
+        // always fits when a beat can leave, because the head flit then
+        // takes at least what it adds or holds fewer than four entries.
         assign can = SENT ? tx_can_if_sent : tx_can_if_held;
         assign fill = (COUNT_WIDTH+1)'(head.count) + (COUNT_WIDTH+1)'(head.done)
                       + (COUNT_WIDTH+1)'(second.count) + (COUNT_WIDTH+1)'(second.done);
@@ -308,12 +340,12 @@ module tlr_xbar #(
 
         assign flit_room = !(head.active && head.done && second.active && second.done)
                            || (head_beat == 3'd4 && can);
-        assign ready = flit_room && int'(fill) + 4 <= WINDOW_SECTORS + int'(drain);
+        assign ready = flit_room && int'(fill) + int'(upcoming_length) <= WINDOW_SECTORS + int'(drain);
     end
 
     // outcome
     assign control_next = beat_send ? g_outcome[1].next : g_outcome[0].next;
-    assign tags_next = beat_send ? g_outcome[1].next_tags : g_outcome[0].next_tags;
+    assign tags_next = beat_send ? g_outcome[1].kept_tags : g_outcome[0].kept_tags;
     assign ready_next = beat_send ? g_outcome[1].ready : g_outcome[0].ready;
 
     // state
@@ -331,10 +363,12 @@ module tlr_xbar #(
         tags <= tags_next;
     end
 
-    // trailer never marked occupied
+    // trailer never marked occupied, and the window never overfilled
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(accept && last_in && rw_keep[3]));
+            assert (int'(control.head.count) + int'(control.head.done) + int'(control.second.count)
+                    + int'(control.second.done) <= WINDOW_SECTORS);
         end
     end
 

@@ -326,6 +326,8 @@ module tlr_tb;
 
   longint sof_edges[$];
   realtime sof_times[$];
+  longint ingress_sof_edges[$];
+  longint egress_end_edges[$];
   int worst_latency;
   int uncontended_flits;
   int padded_flits;
@@ -621,6 +623,8 @@ module tlr_tb;
                contended ? "contended" : "uncontended");
     sof_edges.push_back(out_first_edge);
     sof_times.push_back($realtime);
+    ingress_sof_edges.push_back(flit.first_edge);
+    egress_end_edges.push_back(cycle);
     last_flit = flit;
     last_latency = latency;
     last_pads = pads;
@@ -2388,6 +2392,263 @@ module tlr_tb;
     check_counters("after fabric resets");
   endtask
 
+  // Rate of two packings offered back to back
+
+  localparam real RATE_TOLERANCE = 0.01;
+
+  function automatic real edge_rate(longint edges[$], int first, int last);
+    if (last >= edges.size() || first >= last)
+      return 1.0e9;
+    return real'(edges[last] - edges[first]) / real'(last - first);
+  endfunction
+
+  function automatic stimulus_flit packing_six_headers();
+    flit_builder builder;
+    builder = new(random, "6 headers in sectors 0 to 2, sectors 3 to 18 idle");
+    headers(builder, 6, 0);
+    return finish_flit(builder);
+  endfunction
+
+  // 8 headers in beat 0 and 6 in beat 1, the other sectors idle
+  function automatic stimulus_flit packing_early_short();
+    flit_builder builder;
+    builder = new(random, "8 headers in beat 0, 6 in beat 1, sectors 7 to 18 idle");
+    headers(builder, 14, 0);
+    return finish_flit(builder);
+  endfunction
+
+  // sector occupancy: 0 idle, 1 two headers of length 0, 2 control
+  typedef int occupancy_t[19];
+
+  function automatic occupancy_t random_occupancy();
+    occupancy_t occupancy;
+    int fields;
+    fields = 0;
+    foreach (occupancy[sector]) begin
+      if (fields <= 12 && random.chance(35)) begin
+        occupancy[sector] = 1;
+        fields += 2;
+      end else
+        occupancy[sector] = random.chance(15) ? 2 : 0;
+    end
+    return occupancy;
+  endfunction
+
+  function automatic stimulus_flit packing_occupancy(occupancy_t occupancy);
+    flit_builder builder;
+    builder = new(random, "random occupancy");
+    foreach (occupancy[sector]) begin
+      case (occupancy[sector])
+        1: headers(builder, 2, 0);
+        2: builder.control_sector();
+        default: builder.idle_sector();
+      endcase
+    end
+    return finish_flit(builder);
+  endfunction
+
+  // Each pattern is repeated for 32 flits, and the rate is read over the
+  // last 20 intervals, an even count for the same reason as below.
+  task automatic random_occupancy_rates(int patterns);
+    int first;
+    int slow;
+    real ingress_rate;
+    real egress_rate;
+    real worst;
+
+    slow = 0;
+    worst = 0.0;
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      occupancy_t occupancy;
+      occupancy = random_occupancy();
+      first = sof_edges.size();
+      for (int i = 0; i < 32; i++)
+        send(packing_occupancy(occupancy));
+      wait_drained(2000);
+      ingress_rate = edge_rate(ingress_sof_edges, first + 11, first + 31);
+      egress_rate = edge_rate(sof_edges, first + 11, first + 31);
+      if (ingress_rate > worst)
+        worst = ingress_rate;
+      if (egress_rate > worst)
+        worst = egress_rate;
+      if (ingress_rate > 7.0 + RATE_TOLERANCE || egress_rate > 7.0 + RATE_TOLERANCE) begin
+        slow++;
+        $display("packing_rate: pattern %0d at %0.3f in, %0.3f out, sectors %p", pattern, ingress_rate,
+                 egress_rate, occupancy);
+      end
+    end
+    $display("FIGURE random_occupancy_worst_cycles_per_flit %0.3f", worst);
+    if (slow > 0)
+      fail($sformatf("%0d of %0d random occupancy patterns above 7 cycles per flit", slow, patterns));
+  endtask
+
+  // We measure from flit 10 to flit 70, an even count of intervals, so that
+  // an alternating packing whose two kinds take unequal times still reads
+  // its true average. One lost cycle in the window is over the tolerance.
+  typedef enum {SIX_HEADERS, LATE_THEN_EARLY, LATE_THEN_EARLY_SHORT, EARLY_SHORT} rate_packing_t;
+
+  task automatic packing_rate_phase(string name, rate_packing_t packing);
+    int first;
+    int measured_first;
+    int measured_last;
+    int kept_before;
+    real ingress_rate;
+    real egress_rate;
+
+    first = sof_edges.size();
+    kept_before = counts[FIELDS_KEPT];
+    for (int i = 0; i < 72; i++) begin
+      case (packing)
+        SIX_HEADERS: send(packing_six_headers());
+        LATE_THEN_EARLY:
+          if (i % 2 == 0)
+            send(packing_late(8, 6, 1'b1, "8 fields in beat 3, 6 in beat 4"));
+          else
+            send(packing_early());
+        LATE_THEN_EARLY_SHORT:
+          if (i % 2 == 0)
+            send(packing_late(8, 6, 1'b0, "8 headers in beat 3, 6 in beat 4, beats 0 to 2 idle"));
+          else
+            send(packing_early_short());
+        EARLY_SHORT: send(packing_early_short());
+      endcase
+    end
+    wait_drained(4000);
+
+    measured_first = first + 10;
+    measured_last = first + 70;
+    ingress_rate = edge_rate(ingress_sof_edges, measured_first, measured_last);
+    egress_rate = edge_rate(sof_edges, measured_first, measured_last);
+    $display("FIGURE %s_ingress_cycles_per_flit %0.3f", name, ingress_rate);
+    $display("FIGURE %s_egress_cycles_per_flit %0.3f", name, egress_rate);
+    if (ingress_rate > 7.0 + RATE_TOLERANCE)
+      fail($sformatf("%s: beat 0 taken every %0.3f cycles over flits 10 to 70, above 7", name, ingress_rate));
+    if (egress_rate > 7.0 + RATE_TOLERANCE)
+      fail($sformatf("%s: beat 0 sent every %0.3f cycles over flits 10 to 70, above 7", name, egress_rate));
+    if (counts[FIELDS_KEPT] - kept_before != 72 * (packing == SIX_HEADERS ? 6 : 14))
+      fail($sformatf("%s: %0d fields kept, expected all %0d", name, counts[FIELDS_KEPT] - kept_before,
+                     72 * (packing == SIX_HEADERS ? 6 : 14)));
+  endtask
+
+  task automatic run_packing_rate();
+    kept_percent = 100;
+    plan_tables(24, 0, 16, 0, 0, -1);
+    set_credits(100, 1, 1);
+    enable_traffic(1'b1);
+
+    packing_rate_phase("six_headers", SIX_HEADERS);
+    packing_rate_phase("late_then_early", LATE_THEN_EARLY);
+    packing_rate_phase("late_then_early_short", LATE_THEN_EARLY_SHORT);
+    packing_rate_phase("early_short", EARLY_SHORT);
+    random_occupancy_rates(60);
+    check_counters("after the packing run");
+  endtask
+
+  // Padded first beat behind a credit stall
+
+  // one header in sector 0, sectors 1 to 3 idle, one header in each of sectors 4 to 11
+  function automatic stimulus_flit packing_lone_header();
+    flit_builder builder;
+    builder = new(random, "1 header in sector 0, 8 in sectors 4 to 11");
+    builder.header(field_header(0));
+    builder.idle_slot();
+    builder.skip_to(8);
+    for (int s = 4; s < 12; s++) begin
+      builder.header(field_header(0));
+      builder.idle_slot();
+    end
+    return finish_flit(builder);
+  endfunction
+
+  // Each case starts from a core reset with the switch core holding all its
+  // credits, so that the two full flits and the first beat of the last one
+  // wait inside. The first returned credit is sampled at t0 + delay, where
+  // t0 takes beat 0 of the last flit, and its beat 1 comes 250 cycles after
+  // t0, so that beat 0 can only leave padded. That beat must be sampled at
+  // the edge after the one that samples beat 4 of the flit ahead.
+  task automatic run_deadline_wrap();
+    stimulus_flit lone;
+    int first;
+    longint start;
+    int credits_in_hand;
+    int slip;
+    int worst_slip;
+    int late_cases;
+    string late_list;
+
+    kept_percent = 100;
+    plan_tables(24, 0, 16, 0, 0, -1);
+    set_credits(100, 1, 1);
+    worst_slip = 0;
+    late_cases = 0;
+    late_list = "";
+
+    for (int delay = 20; delay <= 200; delay++) begin
+      // core reset, every credit held
+      credit_starve = 1'b1;
+      core_reset_request = 40;
+      while (rst_n !== 1'b0)
+        @(posedge clk);
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+      poll_status(1'b1, rst_rise_time, "rst_n rose");
+      enable_traffic(1'b1);
+
+      first = sof_edges.size();
+      send(packing_early());
+      send(packing_early());
+      lone = packing_lone_header();
+      lone.gap_before[1] = 249;
+      send(lone);
+
+      // credits back at t0 + delay, then one a cycle after each beat
+      start = cycle;
+      @(negedge clk);
+      while (flits_started < 3 && cycle - start < 300)
+        @(negedge clk);
+      if (flits_started < 3) begin
+        fail($sformatf("delay %0d: beat 0 of the third flit not taken with the credits held", delay));
+        credit_starve = 1'b0;
+        wait_drained(2000);
+        continue;
+      end
+      start = in_flit.first_edge;
+      while (cycle < start + delay - 2)
+        @(negedge clk);
+      credit_starve = 1'b0;
+      while (flits_finished < 2)
+        @(negedge clk);
+      credits_in_hand = credit_count;
+      wait_drained(2000);
+
+      if (sof_edges.size() != first + 3) begin
+        fail($sformatf("delay %0d: %0d flits out, expected 3", delay, sof_edges.size() - first));
+        continue;
+      end
+      if (credits_in_hand == 0)
+        bench_bug($sformatf("delay %0d: no credit in hand after the second flit", delay));
+      slip = int'(sof_edges[first + 2] - egress_end_edges[first + 1]) - 1;
+      if (verbose)
+        $display("delay %0d: first beat %0d cycles after beat 0 taken, %0d pads, %0d after the flit ahead",
+                 delay, sof_edges[first + 2] - start, last_pads, slip + 1);
+      if (slip != 0) begin
+        late_cases++;
+        late_list = {late_list, $sformatf(" %0d(+%0d)", delay, slip)};
+        $display("deadline_wrap: delay %0d, padded first beat %0d cycles after the flit ahead, not 1",
+                 delay, slip + 1);
+      end
+      if (slip > worst_slip)
+        worst_slip = slip;
+    end
+
+    $display("FIGURE deadline_wrap_late_cases %0d", late_cases);
+    $display("FIGURE deadline_wrap_worst_slip %0d", worst_slip);
+    if (late_cases > 0)
+      fail($sformatf("padded first beat left late behind the flit ahead for %0d credit delays (delay(+cycles)):%s",
+                     late_cases, late_list));
+    check_counters("after the deadline sweep");
+  endtask
+
   // Main
 
   initial begin
@@ -2510,6 +2771,8 @@ module tlr_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
+      "packing_rate": run_packing_rate();
+      "deadline_wrap": run_deadline_wrap();
       default: fail({"unknown test ", test_name});
     endcase
 

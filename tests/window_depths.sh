@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 depths=${WINDOW_DEPTHS:-"6 12"}
-runs="workload random credits"
+runs="workload random credits packing_rate deadline_wrap"
 work=build/window_depths
 rm -rf "$work"
 mkdir -p "$work"
@@ -51,21 +51,21 @@ done
 
 # A run passes when its last line of its own is BENCH PASS and nothing failed
 failed=0
-printf "%-8s %-10s %-8s %s\n" depth run result cycles_per_flit
+printf "%-8s %-14s %-8s %s\n" depth run result cycles_per_flit
 for depth in $depths; do
   for run in $runs; do
     log="$work/$depth/$run.log"
     status=0
     timeout 300 "$work/$depth/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
     last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1 || true)
-    rate=$(awk '$1 == "FIGURE" && $2 == "cycles_per_flit" {print $3}' "$log")
+    rate=$(awk '$1 == "FIGURE" && $2 ~ /cycles_per_flit$/ && (worst == "" || $3 > worst) {worst = $3} END {print worst}' "$log")
     if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
       result=pass
     else
       result=FAIL
       failed=1
     fi
-    printf "%-8s %-10s %-8s %s\n" "$depth" "$run" "$result" "${rate:--}"
+    printf "%-8s %-14s %-8s %s\n" "$depth" "$run" "$result" "${rate:--}"
     if [ "$result" = FAIL ]; then
       grep -m 3 -E 'BENCH FAIL|%Error|Assertion failed' "$log" || echo "  last line: $last"
     fi
