@@ -45,8 +45,11 @@ and the Damietta-TLR interface specification.
      - high
      - The crossbar takes from the window and the incoming beat together, so
        the window holds at most three leftover sectors plus the credit-stall
-       backlog. Any depth from 6 to 12 works.
-     - tests/window_depths.sh (bench at depths 6 and 12)
+       backlog. A beat is admitted by its own sector count, and a flit's last
+       sectors leave once beat 3 shows an empty beat 4 (block plan, Staging
+       window and crossbar).
+     - bench run packing_rate, at most 7.0 cycles per flit in and out, in
+       tests/window_depths.sh at depths 6, 7 and 12
    * - Slot compaction mixes sector kinds (R4)
      - A request sector with one idle slot, followed by a data sector, packs a
        request slot and a data slot into one output sector, which
@@ -138,9 +141,11 @@ and the Damietta-TLR interface specification.
        and a flit with 19 occupied sectors no longer fits in five beats.
      - high
      - The deadline waits for input beat 0 to be rewritten, so the pads never
-       exceed the sectors it gave up.
+       exceed the sectors it gave up. A bit that the deadline has passed goes
+       with the flit, so a wait past the count's 64 cycles does not hold the
+       padded beat back.
      - bench run credits (contention case), five beats checked for each
-       flit
+       flit, and bench run deadline_wrap
    * - Hold buffer of eight beats (c)
      - With eight fields in beat 0 and six in beat 1, nine beats are in
        flight after edge 11, and ten after a flit with its fields in beats 3

@@ -38,7 +38,8 @@ ingress             ``tlr_ingress``           rx handshake, ingress register, ho
 parser              ``tlr_parser``            slot kinds, field numbering, keys
 lookup pipe A and B ``tlr_lookup``            key queue, four route banks
                                               (256x32), partition table (64x28),
-                                              bank select, result
+                                              bank select, result, table read
+                                              data (pipe A only)
 rewrite             ``tlr_rewrite``           applies results slot by slot,
                                               zeroes dropped fields
 staging window      ``tlr_window``            ``WINDOW_SECTORS`` rewritten sectors
@@ -184,6 +185,13 @@ at most the number of sectors that input beat 0 gave up, so a flit always fits
 in five beats. Under contention a padded first beat leaves as soon as egress
 can send it.
 
+The age wraps after 64 cycles, and a credit stall can hold a flit longer
+than that. Each place that keeps the stamp (the flit's record in ingress, the
+rw register and the crossbar's flit tags) therefore also keeps a bit that is
+set once the deadline has passed and stays set. The deadline run of the bench
+returns the credits 20 to 200 cycles after a flit's beat 0 and requires its
+padded first beat one cycle after the flit ahead.
+
 Staging window and crossbar
 ---------------------------
 
@@ -197,12 +205,28 @@ leftover sectors at most, apart from the end of each flit.
 
 At that point the last beats of the previous flit (idle output beats, and beat
 4 on its way through the CRC stages below) keep the tx register while the next
-flit's first beats arrive. The previous flit has no leftovers by then, so the
-window holds whole beats of the next flit, four sectors each. Six places hold
-one such beat and eight hold two. A beat that finds no room stays in the hold
-buffer a cycle longer, and the two spare input cycles of the flit are there to
-absorb it. The workload run at depths 6 and 12 (tests/window_depths.sh) checks
-this.
+flit's first beats arrive. The window then holds the previous flit's trailer
+until its beat 4 leaves, the next flit's beat 0 if it cannot leave yet, and
+the beat coming in. The crossbar admits a beat when the window has room for
+that beat's own occupied sectors and trailer, counting the entries that the
+next cycle is sure to free. It reads the sector count a cycle ahead, from the
+beat held on the rw interface or else from the oldest hold buffer entry.
+
+The case that sets the depth has eight headers in beat 0 and six in beat 1,
+the rest idle. Beat 0's four sectors wait behind the previous trailer, so at
+depth 6 beat 1's three sectors find room only when beat 0 leaves, a cycle
+late, and beats 2 to 4 follow a cycle late as well. Output beat 1 holds the
+flit's last three sectors, and if it waited for beat 4 the flit would take
+eight cycles. Beat 3 therefore carries a flag, set when the rewrite takes it
+from the hold buffer, that beat 4 is classified and holds no occupied sector.
+The flit's last sectors then leave with beat 3, and the lost cycle is made
+up. A short beat 0 (six headers in sectors 0 to 2) with nothing after it
+needs only the room rule, since its later beats add no sector.
+
+The packing run of the bench streams both cases, the plan's packings of the
+hold buffer below and 60 random occupancy patterns, each back to back with
+credits one cycle after each beat, and requires 7.0 cycles per flit in and
+out. It runs at depths 6, 7 and 12 (tests/window_depths.sh).
 
 The crossbar sets the upper end. Each output sector chooses among the sectors
 of the window and the four incoming ones, and a window of 12 makes that a 16:1
@@ -340,7 +364,8 @@ fourth ``hclk`` edge after the reset edge at the earliest, and to stop it the
 first stage of the synchronizer on the fabric side must take the busy level by
 the second edge (5 ns). That leaves about 3 ns of margin, more than one
 ``hclk`` period. The longest core access, a route access that waits 16 cycles
-for its bank, takes about 20 ``clk`` cycles (8 ``hclk`` cycles). With the
+for its bank, takes 22 ``clk`` cycles on the core side (20 ns, about 8
+``hclk`` cycles). With the
 synchronizers and the idle count, the first access after a fabric reset waits
 well within the 24 ``hclk`` cycles that the interface specification allows.
 

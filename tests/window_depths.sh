@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-depths=${WINDOW_DEPTHS:-"6 12"}
+depths=${WINDOW_DEPTHS:-"6 7 12"}
 runs="workload random credits packing_rate deadline_wrap"
 work=build/window_depths
 rm -rf "$work"
