@@ -1,6 +1,40 @@
 Bench, coverage and mutants
 ===========================
 
+Run ``bench-9`` is ``signoff run signoff/tlr.toml --only
+lock,design,bench,mutants,coverage,rtl -j 4`` on commit 6813d9d, the RTL with
+the room rule by the incoming beat's sectors, the empty-beat-4 flag, the
+sticky deadline bit and no read register in pipe B, and the bench with its
+packing_rate and deadline_wrap runs. The rtl check needs the routed
+database and did not run there.
+
+====================================== ================================ ============
+Figure                                 Result                           Bar
+====================================== ================================ ============
+design                                 14 of 14
+bench                                  15 of 15 items, 11 runs pass
+``cycles_per_flit``                    7.000                            at most 7.0
+``first_beat_latency``                 12                               at most 12
+packing_rate, worst of every packing   7.000 in and out                 at most 7.0
+deadline_wrap, late cases              0 of 181                         0
+lines                                  100% (721 of 721)                90%
+branches                               100% (277 of 277)                90%
+mutants, all modules                   29 of 30 (2 more proved equal)   26 of 30
+mutants, control                       17 of 20                         14 of 20
+====================================== ================================ ============
+
+The survivors are the four mutations reviewed below, numbered 7, 99, 102 and
+104 in this run's report (99 now names ``u_lookup_a.g_read.read_pending``).
+The probes below were made on the earlier RTL and were not repeated on this
+one. Before the repair, with the same bench, packing_rate read 8.000 cycles
+per flit for six headers, for eight and six headers and as the worst random
+pattern, and deadline_wrap found 30 late cases (+1 to +10 cycles), both at
+depth 6 (Verilator). tests/window_depths.sh passes at depths 6 and 12 on this
+RTL, and the two new runs also pass at depth 7.
+
+Earlier runs
+------------
+
 ``bench-final`` is ``signoff run signoff/tlr.toml --only
 design,bench,mutants`` and ``--only coverage`` on the RTL with the split-pair
 change and the bench with its gapped cases.

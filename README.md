@@ -20,7 +20,17 @@ straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: signed off (`SIGNOFF PASS`); release 1.2 tagged.** Release 1.2
+**Status: RTL changed since the last layout; release 1.2 tagged.** Commit
+6813d9d changes the RTL: the window admits a beat by its own sector count
+and a flit's last sectors leave once beat 3 shows an empty beat 4, so the
+rate holds at every window depth; a sticky bit keeps a passed deadline
+through the six-bit age's wrap; and lookup pipe B builds no table-read
+register (doc/plan.rst, runs/bench.rst). The bench's new packing_rate and
+deadline_wrap runs fail on the earlier RTL and pass on this one. The layout
+and the views in views/ described below are those of the earlier RTL, and no
+layout of this RTL has been signed off yet.
+
+**Layout of the earlier RTL: signed off (`SIGNOFF PASS`).** Release 1.2
 is commit fd50e3c's flow with run `close-6`'s views, signed off by its
 release run (`signoff run signoff/tlr.toml --release`, 30 checks passed) and
 tagged `v1.2`. Main adds an ECO stage that raises every worst slack to its
