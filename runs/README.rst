@@ -51,6 +51,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-6``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
 ``close-7``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
 ``close-8``                   detailed   +9.3 ps     0         +1.7    0        0      89,278     46.5% of the core
+``close-9``                   detailed   +13.0 ps    0         +1.8    0        0      --         --
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -71,7 +72,10 @@ signoff`` of commit 1ecbe39 (fd50e3c's flow, ``close-6``'s views) in a
 fresh clone on a new machine, which ended ``SIGNOFF PASS`` by itself with
 ``close-6``'s figures. ``close-8`` is ``make signoff`` of commit 73038ad (the
 ECO stage with timing floors, and its views) in a fresh clone, which ended
-``SIGNOFF PASS`` by itself.
+``SIGNOFF PASS`` by itself. ``close-9`` is ``make handoff`` of commit 6813d9d
+(the mended RTL) from an empty build; its figures are the flow's own after
+the ECO stage, and the sign-off command has not been run on it.
+``bench-9`` is the function checks of that RTL (bench.rst).
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst

@@ -20,15 +20,20 @@ straps of M5 to M7 among them. The route banks stand against the north edge
 at the west end. The placement by unit is in doc/images/layout.png
 (`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
 
-**Status: RTL changed since the last layout; release 1.2 tagged.** Commit
-6813d9d changes the RTL: the window admits a beat by its own sector count
-and a flit's last sectors leave once beat 3 shows an empty beat 4, so the
-rate holds at every window depth; a sticky bit keeps a passed deadline
-through the six-bit age's wrap; and lookup pipe B builds no table-read
-register (doc/plan.rst, runs/bench.rst). The bench's new packing_rate and
-deadline_wrap runs fail on the earlier RTL and pass on this one. The layout
-and the views in views/ described below are those of the earlier RTL, and no
-layout of this RTL has been signed off yet.
+**Status: RTL changed and laid out again, sign-off not yet run; release 1.2
+tagged.** Commit 6813d9d changes the RTL: the window admits a beat by its own
+sector count and a flit's last sectors leave once beat 3 shows an empty beat
+4, so the rate holds at every window depth; a sticky bit keeps a passed
+deadline through the six-bit age's wrap; and lookup pipe B builds no
+table-read register (doc/plan.rst, runs/bench.rst). The bench's new
+packing_rate and deadline_wrap runs fail on the earlier RTL and pass on this
+one. Run `close-9` laid it out from an empty build with the committed flow,
+to GDS and the hand-off views in views/ (runs/signoff.rst, section Layout of
+commit 6813d9d): zero router violations in eight passes, and the ECO stage's
+own timing on the extracted block reads setup +13.0 ps at SS, +146.5 at TT
+and +196.2 at FF and hold +1.8 ps at FF, every figure at or above its floor.
+The sign-off command has not been run on this layout, so it is not signed
+off, and the sign-off figures below are those of the earlier RTL.
 
 **Layout of the earlier RTL: signed off (`SIGNOFF PASS`).** Release 1.2
 is commit fd50e3c's flow with run `close-6`'s views, signed off by its
@@ -124,22 +129,27 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on the specification's macro power, so they are estimates. `make ci`
-passed 7 of 7 checks in a clean clone with an empty HOME (commit 8442852,
-the `close-8` records) in 578 s at the lowest priority, beside a release
-run: the flow to global placement took 471 s, the early sign-off run 92 s
-and the floorplan check 15 s, with the function checks (195 s), the
-four-state simulation (9 s), the window-depth simulations (198 s) and the
-CRC equivalence proof with its fault (27 s) beside them.
+passed 7 of 7 checks in a clean clone with an empty HOME (commit 20c2a12, the
+new RTL and its tests) in 850 s at the lowest priority, beside the layout run
+`close-9`: the flow to global placement took 701 s, the early sign-off run
+127 s and the floorplan check 22 s, with the function checks (271 s), the
+four-state simulation (16 s), the window-depth simulations at depths 6, 7
+and 12 (544 s) and the CRC equivalence proof with its fault (44 s) beside
+them.
 
 ## What is open
 
-- Release of main: `signoff run signoff/tlr.toml --release` on `close-8`'s
-  build failed the rtl check's comparison with an optimised elaboration of
-  the RTL (1,581 registers' next states differ; lookup pipe B's
-  `read_pending` and `tbl_rdata` have no partner in it, and
-  `u_parser.parsed_rank[1][1]` none in the netlist), while the run without
-  `--release` passed rtl 7 of 7 on the same netlist (runs/signoff.rst). Not
-  yet looked into; release 1.2 stays the tagged release.
+- Sign-off of commit 6813d9d's layout (`close-9`): `make signoff` of main,
+  which reuses an unchanged build, and then a release run. The release run
+  on `close-8`'s build had failed the rtl check's comparison with an
+  optimised elaboration of the RTL, naming the 33 read registers of lookup
+  pipe B (now removed) and `u_parser.parsed_rank[1][1]`, which by the RTL
+  always equals `parsed_header[0]`, so synthesis may have merged the two
+  (not checked); whether that item passes on this RTL is
+  not known yet (runs/signoff.rst).
+- Detailed routing of `close-9` took 14,864 s against 6,493 s in `close-8`,
+  with a similar first pass (32,498 violations against 32,016); the cause
+  was not looked into.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB (42.1 GB in `close-8`), whatever the thread
   count or allocator setting (runs/route.rst, section Router memory); what
