@@ -15,8 +15,8 @@ Item                       Value
 ========================== ===============================================
 outline                    die 462.888 x 95.040 um (43,993 um²), core
                            458.568 x 90.720 um, frozen at RTL freeze
-power, power virus, TT     72.49 mW per copy, 22.10 mW of it in the macros
-                           (run ``close-8``, sign-off's power check; the
+power, power virus, TT     72.11 mW per copy, 22.09 mW of it in the macros
+                           (run ``close-9``, sign-off's power check; the
                            macros' share is the specification's 2.5 and
                            1.0 mW a macro, so it is an estimate)
 signal layers              M1 to M7
@@ -282,15 +282,15 @@ written from the constraints without ``set_driving_cell``, so that the
 clock port's driver is not counted into every arc. Sign-off's rebuilt
 check compares the committed LEF and Liberty with the ones just built.
 
-From run ``close-8`` (run records, Sign-off run of close-8; views/ holds its models), the
+From run ``close-9`` (run records, Sign-off run of close-9; views/ holds its models), the
 models give:
 
 ====== =========== =========== ============ ============
 Corner clk latency clk to out  hclk latency hclk to out
 ====== =========== =========== ============ ============
-SS     478.8 ps    707.9 ps    67.3 ps      203.9 ps
-TT     352.1 ps    516.1 ps    48.6 ps      142.5 ps
-FF     285.0 ps    411.2 ps    38.8 ps      109.3 ps
+SS     426.7 ps    622.2 ps    69.9 ps      204.8 ps
+TT     319.0 ps    448.0 ps    50.8 ps      142.5 ps
+FF     259.1 ps    353.1 ps    40.8 ps      108.3 ps
 ====== =========== =========== ============ ============
 
 The latency is each model's largest clock-tree path
@@ -321,14 +321,17 @@ package and the bumps lies outside it.
 
 ====== ====================================== ==============================
 Rail   Worst drop at 1.25x, final block       Sign-off's ir at 1x
-       (run ``close-8``)
+       (run ``close-9``)
 ====== ====================================== ==============================
-VDD    1.78% at (22.6, 92.6) um               1.43% against 2.4% (worst
-VSS    1.56% at (80.3, 92.3) um               rail)
+VDD    1.74% at (107.1, 92.6) um              1.53% against 2.4% (worst
+VSS    1.91% at (82.5, 45.4) um               rail)
 ====== ====================================== ==============================
 
-Both lie at the BUFx12 drivers of route banks' clock pins along the north
-edge of the macro zone, 37 to 48 um from the nearest bump of their net,
-where the power density is under the die's average: the drop there is the
-grid's (run records, IR hot-spot fix). The figures rest on the typical-only SRAM models and the
-specification's macro power, so they are estimates.
+VDD's worst lies at the BUFx12 driver of route bank 3's clock pin in pipe B
+on the north edge of the macro zone, 48.5 um from the nearest VDD bump,
+where the power density is 0.4 times the die's average. VSS's worst lies at
+a clock leaf buffer beside the west end of pipe B's partition-table macro,
+29.0 um from the nearest VSS bump, in a tile at 1.3 times the die's average
+power density (``make ir-hotspots`` on run ``close-9``; run records,
+Sign-off run of close-9). The figures rest on the typical-only SRAM models
+and the specification's macro power, so they are estimates.

@@ -12,52 +12,35 @@ implemented flat, as one level (`tlr`), so its flat timing is its own timing.
 
 ![Routed block, signal layers M2 to M7](doc/images/routed.png)
 
-The picture is release 1.2's block, run `close-6`, drawn from its GDS
-(`make routed-picture`, `flow/gds_picture.py`); `close-8`'s abstract differs
-from it only on the threshold-voltage layers, so its metal is the same: M2 blue, M3 red, M4 green, M5
-amber, M6 magenta and M7 cyan, each over the one below, with the supply
-straps of M5 to M7 among them. The route banks stand against the north edge
-at the west end. The placement by unit is in doc/images/layout.png
-(`make picture`, `flow/layout_dump.tcl` and `flow/layout_picture.py`).
+The picture is run `close-9`'s block (the layout of the current RTL, commit
+6813d9d), drawn from its GDS (`make routed-picture`, `flow/gds_picture.py`):
+M2 blue, M3 red, M4 green, M5 amber, M6 magenta and M7 cyan, each over the
+one below, with the supply straps of M5 to M7 among them. The route banks
+stand against the north edge at the west end. The placement by unit is in
+doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
+`flow/layout_picture.py`).
 
-**Status: RTL changed and laid out again, sign-off not yet run; release 1.2
-tagged.** Commit 6813d9d changes the RTL: the window admits a beat by its own
-sector count and a flit's last sectors leave once beat 3 shows an empty beat
-4, so the rate holds at every window depth; a sticky bit keeps a passed
-deadline through the six-bit age's wrap; and lookup pipe B builds no
-table-read register (doc/plan.rst, runs/bench.rst). The bench's new
-packing_rate and deadline_wrap runs fail on the earlier RTL and pass on this
-one. Run `close-9` laid it out from an empty build with the committed flow,
-to GDS and the hand-off views in views/ (runs/signoff.rst, section Layout of
-commit 6813d9d): zero router violations in eight passes, and the ECO stage's
-own timing on the extracted block reads setup +13.0 ps at SS, +146.5 at TT
-and +196.2 at FF and hold +1.8 ps at FF, every figure at or above its floor.
-The sign-off command has not been run on this layout, so it is not signed
-off, and the sign-off figures below are those of the earlier RTL.
-
-**Layout of the earlier RTL: signed off (`SIGNOFF PASS`).** Release 1.2
-is commit fd50e3c's flow with run `close-6`'s views, signed off by its
-release run (`signoff run signoff/tlr.toml --release`, 30 checks passed) and
-tagged `v1.2`. Main adds an ECO stage that raises every worst slack to its
-figure before the IR fixes by threshold-voltage swaps, without new routing
-(commit e5270f9, runs/ir_fix.rst), and the views that it gives. Run `close-8`
-is one clean `make signoff` of main (commit 73038ad) in a fresh clone with
-an empty build folder, in 4.2 hours: `SIGNOFF PASS`, 29 checks passed, the
-rebuilt views byte for byte the committed ones and all our scripts passing
-(runs/signoff.rst): zero router violations in seven passes, 26
-threshold-voltage swaps, DRC clean in the judged rules, LVS clean, setup met
-at every corner (+9.3 ps at SS in func, +147.8 at TT, +192.5 at FF), hold
-met in both modes (+1.7 ps at FF), each at or above its figure before the
-IR fixes, core clock skew 62.4 ps at SS, utilization 46.53%, and the worst
-IR drop at 1.25 times the power-virus power down from 2.54% to 1.78% (VDD)
-and from 2.18% to 1.56% (VSS). A release run on `close-8`'s build failed
-sign-off's rtl check in the item that only `--release` makes, a comparison
-with an optimised elaboration of the RTL (33 registers of lookup pipe B
-without partner), so main is not yet a release. Of the deck's
-markers in rules that sign-off does not judge, the LIG.S.4-5 and M1.S.2
-markers lie in the kit's layout of the scan flop `SDFHx1_ASAP7_75t_L`, one
-of each in every flop, and the V1.S.4 markers come from the router's via
-onto its CLK pin (runs/scan_flop_drc.rst).
+**Status: signed off (`SIGNOFF PASS`); release 1.2 tagged.** Commit 6813d9d
+changes the RTL: the window admits a beat by its own sector count and a
+flit's last sectors leave once beat 3 shows an empty beat 4, so the rate
+holds at every window depth; a sticky bit keeps a passed deadline through
+the six-bit age's wrap; and lookup pipe B builds no table-read register
+(doc/plan.rst, runs/bench.rst). The bench's packing_rate and deadline_wrap
+runs fail on the earlier RTL and pass on this one. Run `close-9` laid it
+out from an empty build with the committed flow and then ran `make signoff`
+of main on that build (runs/signoff.rst, section Sign-off run of close-9):
+`SIGNOFF PASS`, 29 checks passed, the rebuilt views byte for byte the
+committed ones and all our scripts passing: zero router violations in eight
+passes, 7 threshold-voltage swaps in the ECO, DRC clean in the judged
+rules, LVS clean, setup met at every corner (+13.0 ps at SS in func, +139.2
+at TT, +189.5 at FF), hold met in both modes (+1.8 ps at FF), core clock
+skew 66.3 ps at SS, utilization 46.43%, and the worst IR drop at 1.25 times
+the power-virus power 1.74% (VDD) and 1.91% (VSS). Main is not yet a
+release (section What is open). Of the
+deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and
+M1.S.2 markers lie in the kit's layout of the scan flop
+`SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4 markers come
+from the router's via onto its CLK pin (runs/scan_flop_drc.rst).
 
 ## Since release 1.2
 
@@ -72,6 +55,18 @@ to +147.8 at TT, +185.9 to +192.5 at FF; shift +699.7 to +706.5, +768.5 to
 +7.1; +1.6 to +1.7 at FF). Every figure is at or above its figure before the
 IR fixes, so the IR record shows timing no worse. Power (72.49 mW), IR drop,
 clock skew, port skew, area, wire and the SLVT share (12.7%) did not change.
+
+Commit 6813d9d then changed the RTL (section Status), and run `close-9`
+laid it out again with the same flow. Against `close-8` setup rose at SS
+(+9.3 to +13.0 ps) and fell at TT (+147.8 to +139.2) and FF (+192.5 to
++189.5), hold rose at every corner (+1.7 to +1.8 ps at FF), the cell count
+fell from 89,278 to 89,066, power from 72.49 to 72.11 mW, and the worst IR
+drop at 1.25 times the power-virus power went from 1.78% to 1.74% on VDD and
+from 1.56% to 1.91% on VSS, whose worst now lies at a clock leaf buffer
+beside a partition-table macro (runs/signoff.rst, section Sign-off run of
+close-9).
+The ECO stage made 7 swaps, and every figure is at or above its figure
+before the IR fixes.
 
 ## Release 1.2
 
@@ -110,20 +105,20 @@ level's own timing and there is no separate flat-timing step.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +9.3 ps at SS in func, TNS 0 (+147.8 at TT, +192.5 at FF) | `close-8` |
-| Hold at FF | met | sign-off: +1.7 ps at FF, +7.1 at TT, +14.4 at SS, in both modes | `close-8` |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 914 ps | sign-off on the routed block: worst slack +13.0 ps at SS in func, TNS 0 (+139.2 at TT, +189.5 at FF) | `close-9` |
+| Hold at FF | met | sign-off: +1.8 ps at FF, +8.5 at TT, +18.9 at SS, in both modes | `close-9` |
 | Fabric clock | 2.5 ns | flow's own extraction: +1,007.5 ps (sign-off's slack check gives the worst path of both clocks together) | `route-4` |
 | Sustained rate | 1 flit per 7 cycles | 7.000 cycles per flit | bench `workload` |
 | First-beat latency, uncontended | at most 12 cycles | 12 | bench `latency` |
-| Size | about 50,000 instances, 10 macros | 75,376 cells at synthesis; 89,278 cells and 10 macros routed (window depth 6) | `close-8` |
-| Utilization at the outline | 46% | 46.53% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-8` |
-| SLVT share | at most 28% of cells | 12.7% of 89,278 cells (`tests/slvt_share.tcl`) | `close-8` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-8` |
-| Core clock skew | 80 ps | 62.4 ps at SS, 48.3 at TT, 41.1 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 420.9 to 483.3 ps at SS | `close-8` |
-| Power on the power virus | -- | 72.49 mW at TT (sign-off's power check) | `close-8` |
-| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-8` |
-| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.78%, VSS 1.56% (`flow/ir.tcl`), worst at the route banks' clock drivers along the north edge of the macro zone (2.54% and 2.18% before the IR change, `close-5`); sign-off's ir: 1.43% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-8` |
-| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-8` |
+| Size | about 50,000 instances, 10 macros | 75,547 cells at synthesis; 89,066 cells and 10 macros routed (window depth 6) | `close-9` |
+| Utilization at the outline | 46% | 46.43% of the core routed (`tests/utilization.tcl`, band 46% +/- 1) | `close-9` |
+| SLVT share | at most 28% of cells | 12.9% of 89,066 cells (`tests/slvt_share.tcl`) | `close-9` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 violations in the judged DRC rules, LVS trace clean | `close-9` |
+| Core clock skew | 80 ps | 66.3 ps at SS, 53.9 at TT, 48.2 at FF on extracted parasitics (`tests/clock_skew.tcl`); insertion delay 375.0 to 441.3 ps at SS | `close-9` |
+| Power on the power virus | -- | 72.11 mW at TT (sign-off's power check) | `close-9` |
+| Macro power | 22.0 mW | passes (`tests/macro_power.py` on sign-off's power table) | `close-9` |
+| Static IR drop at 1.25x power-virus power | 3% per rail | VDD 1.74%, VSS 1.91% (`flow/ir.tcl`), worst at route bank 3's SRAM clock driver on the north edge (VDD) and at a clock leaf buffer beside a partition-table macro at the south side of the macro zone (VSS) (2.54% and 2.18% before the IR change, `close-5`); sign-off's ir: 1.53% at 1x against 2.4% (estimates: typical-only SRAM models) | `close-9` |
+| Scan | full scan, 16 chains | 16 of 16 chains load and unload a pattern through the final netlist (`tests/scan_shift.sh`) | `close-9` |
 | Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 100% and 100%; 29/30 and 17/20 | CI |
 
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
@@ -139,14 +134,11 @@ them.
 
 ## What is open
 
-- Sign-off of commit 6813d9d's layout (`close-9`): `make signoff` of main,
-  which reuses an unchanged build, and then a release run. The release run
-  on `close-8`'s build had failed the rtl check's comparison with an
-  optimised elaboration of the RTL, naming the 33 read registers of lookup
-  pipe B (now removed) and `u_parser.parsed_rank[1][1]`, which by the RTL
-  always equals `parsed_header[0]`, so synthesis may have merged the two
-  (not checked); whether that item passes on this RTL is
-  not known yet (runs/signoff.rst).
+- A release of main: the release run on `close-9`'s build passed every
+  check but record, which compared with `close-8`'s figures in
+  runs/signoff.csv; the release run from the commit with `close-9`'s
+  figures has not run yet (runs/signoff.rst, section Sign-off run of
+  close-9).
 - Detailed routing of `close-9` took 14,864 s against 6,493 s in `close-8`,
   with a similar first pass (32,498 violations against 32,016); the cause
   was not looked into.
