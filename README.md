@@ -124,13 +124,13 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on the specification's macro power, so they are estimates. `make ci`
-passed 7 of 7 checks in a clean clone with an empty HOME (commit 20c2a12, the
-new RTL and its tests) in 850 s at the lowest priority, beside the layout run
-`close-9`: the flow to global placement took 701 s, the early sign-off run
-127 s and the floorplan check 22 s, with the function checks (271 s), the
-four-state simulation (16 s), the window-depth simulations at depths 6, 7
-and 12 (544 s) and the CRC equivalence proof with its fault (44 s) beside
-them.
+passed 7 of 7 checks in a clean clone of commit 4f497b7 with an empty HOME
+in 543 s at the lowest priority, on a new machine beside the start of a
+rebuild of `close-9`: the flow to global placement took 444 s, the early
+sign-off run 84 s and the floorplan check 15 s, with the function checks
+(202 s), the four-state simulation (10 s), the window-depth simulations at
+depths 6, 7 and 12 (339 s) and the CRC equivalence proof with its fault
+(23 s) beside them.
 
 ## What is open
 
