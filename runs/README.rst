@@ -52,6 +52,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-7``                   detailed   +5.2 ps     0         +1.6    0        0      89,278     46.5% of the core
 ``close-8``                   detailed   +9.3 ps     0         +1.7    0        0      89,278     46.5% of the core
 ``close-9``                   detailed   +13.0 ps    0         +1.8    0        0      89,066     46.4% of the core
+``close-10``                  detailed   +13.0 ps    0         +1.8    0        0      89,066     46.4% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -75,12 +76,16 @@ ECO stage with timing floors, and its views) in a fresh clone, which ended
 ``SIGNOFF PASS`` by itself. ``close-9`` is ``make handoff`` of commit 6813d9d
 (the mended RTL) from an empty build, then ``make signoff`` of commit
 aba58a7 (its views) on that build, which ended ``SIGNOFF PASS`` by itself.
+``close-10`` is ``make handoff`` of commit 4f497b7 from an empty build on
+a new machine, which gave ``close-9``'s layout and views, then the release
+run of commit 9e886c5 on that build, which ended ``SIGNOFF PASS`` by itself
+with ``close-9``'s figures.
 ``bench-9`` is the function checks of that RTL (bench.rst).
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
 crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1``
-to ``close-3`` and ``close-5`` to ``close-9``; ``route-memory`` in
+to ``close-3`` and ``close-5`` to ``close-10``; ``route-memory`` in
 route.rst), repeat.rst (``close-4``, ``close-5`` and ``close-7``),
 hold.rst and scan_flop_drc.rst.

@@ -20,7 +20,7 @@ stand against the north edge at the west end. The placement by unit is in
 doc/images/layout.png (`make picture`, `flow/layout_dump.tcl` and
 `flow/layout_picture.py`).
 
-**Status: signed off (`SIGNOFF PASS`); release 1.2 tagged.** Commit 6813d9d
+**Status: signed off (`SIGNOFF PASS`); release 1.3 tagged.** Commit 6813d9d
 changes the RTL: the window admits a beat by its own sector count and a
 flit's last sectors leave once beat 3 shows an empty beat 4, so the rate
 holds at every window depth; a sticky bit keeps a passed deadline through
@@ -35,14 +35,22 @@ passes, 7 threshold-voltage swaps in the ECO, DRC clean in the judged
 rules, LVS clean, setup met at every corner (+13.0 ps at SS in func, +139.2
 at TT, +189.5 at FF), hold met in both modes (+1.8 ps at FF), core clock
 skew 66.3 ps at SS, utilization 46.43%, and the worst IR drop at 1.25 times
-the power-virus power 1.74% (VDD) and 1.91% (VSS). Main is not yet a
-release (section What is open). Of the
-deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and
+the power-virus power 1.74% (VDD) and 1.91% (VSS). Run `close-10` rebuilt
+commit 4f497b7 from an empty build on a new machine and gave the same
+layout, its views byte for byte the committed ones; the release run on that
+build passed 30 checks under the release bars (`SIGNOFF PASS`), record 38
+of 38 against `close-9`'s figures (runs/signoff.rst, section Rebuild and
+release run of close-9). Tag `v1.3` marks the commit that holds that
+record. Of the deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and
 M1.S.2 markers lie in the kit's layout of the scan flop
 `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4 markers come
 from the router's via onto its CLK pin (runs/scan_flop_drc.rst).
 
-## Since release 1.2
+## Release 1.3
+
+Release 1.3 is commit 6813d9d's RTL with `close-9`'s layout and views,
+signed off by the release run of `close-10` and tagged `v1.3` with its
+records. It differs from release 1.2 in the ECO stage and in the RTL.
 
 The ECO stage (`flow/eco.tcl`) now times the routed block at SS, TT and FF
 and raises each worst slack of setup, of the fabric crossing and of hold to
@@ -88,8 +96,8 @@ simulation; the hand-off views, read back (doc/integration.rst).
 
 Open in release 1.2: setup lower than before the IR fixes at every corner
 (by 0.1 ps at SS and up to 9.8 ps at TT against release 1.1), so its IR
-record did not show timing no worse (met on main since, section Since
-release 1.2); the router's memory; and the four mutant survivors.
+record did not show timing no worse (met in release 1.3, section Release
+1.3); the router's memory; and the four mutant survivors.
 
 **RTL freeze** is declared at `WINDOW_SECTORS` = 6 and `HOLD_BEATS` = 12: from
 here on an RTL change needs a reason from a report, a review finding or a
@@ -134,14 +142,11 @@ depths 6, 7 and 12 (339 s) and the CRC equivalence proof with its fault
 
 ## What is open
 
-- A release of main: the release run on `close-9`'s build passed every
-  check but record, which compared with `close-8`'s figures in
-  runs/signoff.csv; the release run from the commit with `close-9`'s
-  figures has not run yet (runs/signoff.rst, section Sign-off run of
-  close-9).
-- Detailed routing of `close-9` took 14,864 s against 6,493 s in `close-8`,
-  with a similar first pass (32,498 violations against 32,016); the cause
-  was not looked into.
+- Router time: detailed routing of `close-9` took 14,864 s against 6,493 s
+  in `close-8`, with a similar first pass (32,498 violations against
+  32,016). The same passes took 6,937 s in `close-10` on another machine,
+  where every other stage also ran faster (runs/signoff.rst); the cause of
+  the router's larger ratio was not looked into.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB (42.1 GB in `close-8`), whatever the thread
   count or allocator setting (runs/route.rst, section Router memory); what
