@@ -65,7 +65,8 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=packing_rate",
-      "+test=deadline_wrap"
+      "+test=deadline_wrap",
+      "+test=deadline_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,10 @@
 name,figure,value
 tlr,bench_busy_bank_route_write_cost_cycles,0.9
 tlr,bench_cycles_per_flit,7
+tlr,bench_deadline_stall_cases,234
+tlr,bench_deadline_stall_earliest_first_beat,12
+tlr,bench_deadline_stall_early_cases,0
+tlr,bench_deadline_stall_held_cases,234
 tlr,bench_deadline_wrap_late_cases,0
 tlr,bench_deadline_wrap_worst_slip,0
 tlr,bench_early_short_egress_cycles_per_flit,7

@@ -145,3 +145,9 @@ load_ff = 10
 name = "test_mode"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# the rewrite register's deadline bit set while the beat is young: the
+# deadline_stall run must fail on it
+[[fault]]
+patch = "tests/faults/rw_late_inverted.patch"
+fails = "bench:run/test=deadline_stall"

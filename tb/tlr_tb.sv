@@ -2649,6 +2649,152 @@ module tlr_tb;
     check_counters("after the deadline sweep");
   endtask
 
+  // Padded first beat behind the last beat of the flit ahead
+
+  // control sectors 0 to 15 and `last` more in beat 4, no field
+  function automatic stimulus_flit stall_leader(int last);
+    flit_builder builder;
+    builder = new(random, $sformatf("control sectors 0 to %0d, no field", 15 + last));
+    for (int s = 0; s < 16 + last; s++)
+      builder.control_sector();
+    return finish_flit(builder);
+  endfunction
+
+  // `sectors` control sectors in beat 0, one header in each of sectors 4 to 7
+  function automatic stimulus_flit stall_follower(int sectors);
+    flit_builder builder;
+    builder = new(random, $sformatf("%0d control sectors in beat 0, a header in each of sectors 4 to 7", sectors));
+    for (int s = 0; s < sectors; s++)
+      builder.control_sector();
+    builder.skip_to(8);
+    for (int s = 4; s < 8; s++) begin
+      builder.header(field_header(0));
+      builder.idle_slot();
+    end
+    return finish_flit(builder);
+  endfunction
+
+  // Each case starts from a core reset with the switch core holding all its
+  // credits. A flit of control sectors (the leader) is followed at once by a
+  // flit (the follower) with 1 to 3 occupied sectors in beat 0 and its beat 1
+  // 40 cycles later, so that its first beat can only leave padded. Three or
+  // four credits come back as the leader's beat 0 is taken, so the leader's
+  // last one or two beats wait inside with the follower's beat 0 behind them;
+  // the next credit is sampled at t0 + delay, where t0 takes the follower's
+  // beat 0. Some cases
+  // make the follower's beat 0 wait for room while its deadline is still
+  // ahead. In every case the padded first beat must be sampled at t0 + 12 or
+  // later (check_flit fails an earlier one), and it must be padded.
+  task automatic run_deadline_stall();
+    stimulus_flit follower;
+    int first;
+    longint start;
+    int latency;
+    int cases;
+    int held_cases;
+    int early_cases;
+    int earliest;
+    string name;
+    string early_list;
+
+    kept_percent = 100;
+    plan_tables(24, 0, 16, 0, 0, -1);
+    set_credits(100, 1, 1);
+    cases = 0;
+    held_cases = 0;
+    early_cases = 0;
+    earliest = 1000;
+    early_list = "";
+
+    for (int index = 0; index < 234; index++) begin
+      int given;
+      int last;
+      int sectors;
+      int delay;
+      given = 3 + index / 117;
+      last = 1 + (index / 39) % 3;
+      sectors = 1 + (index / 13) % 3;
+      delay = 2 + index % 13;
+      name = $sformatf("%0d/%0d/%0d/%0d", given, last, sectors, delay);
+
+      // core reset, every credit held
+      credit_starve = 1'b1;
+      core_reset_request = 40;
+      while (rst_n !== 1'b0)
+        @(posedge clk);
+      while (rst_n !== 1'b1)
+        @(posedge clk);
+      poll_status(1'b1, rst_rise_time, "rst_n rose");
+      enable_traffic(1'b1);
+
+      first = sof_edges.size();
+      send(stall_leader(last));
+      follower = stall_follower(sectors);
+      follower.gap_before[1] = 40;
+      send(follower);
+
+      // credits for the leader's first beats as its beat 0 is taken
+      start = cycle;
+      @(negedge clk);
+      while (flits_started < 1 && cycle - start < 300)
+        @(negedge clk);
+      credit_starve = 1'b0;
+      repeat (given)
+        @(negedge clk);
+      credit_starve = 1'b1;
+      while (flits_started < 2 && cycle - start < 300)
+        @(negedge clk);
+      if (flits_started < 2) begin
+        fail($sformatf("case %s: the follower's beat 0 not taken", name));
+        credit_starve = 1'b0;
+        wait_drained(2000);
+        continue;
+      end
+
+      // the next credit at t0 + delay, then one a cycle after each beat
+      start = in_flit.first_edge;
+      while (cycle < start + delay - 2)
+        @(negedge clk);
+      credit_starve = 1'b0;
+      wait_drained(2000);
+
+      if (sof_edges.size() != first + 2) begin
+        fail($sformatf("case %s: %0d flits out, expected 2", name, sof_edges.size() - first));
+        continue;
+      end
+      cases++;
+      if (egress_end_edges[first] >= start)
+        held_cases++;
+      latency = int'(sof_edges[first + 1] - start);
+      if (verbose)
+        $display("case %s: leader's last beat at t0 %0s %0d, first beat at t0 + %0d, %0d pads", name,
+                 egress_end_edges[first] >= start ? "+" : "-",
+                 egress_end_edges[first] >= start ? egress_end_edges[first] - start : start - egress_end_edges[first],
+                 latency, last_pads);
+      if (last_pads == 0)
+        fail($sformatf("case %s: first beat not padded, at t0 + %0d", name, latency));
+      if (latency < earliest)
+        earliest = latency;
+      if (latency < LATENCY_BOUND) begin
+        early_cases++;
+        early_list = {early_list, $sformatf(" %s(t0+%0d)", name, latency)};
+      end
+    end
+
+    $display("FIGURE deadline_stall_cases %0d", cases);
+    $display("FIGURE deadline_stall_held_cases %0d", held_cases);
+    $display("FIGURE deadline_stall_early_cases %0d", early_cases);
+    $display("FIGURE deadline_stall_earliest_first_beat %0d", earliest);
+    if (cases != 234)
+      fail($sformatf("%0d of 234 cases ran to the end", cases));
+    if (held_cases == 0)
+      fail("no case held the leader's last beat past t0");
+    if (early_cases > 0)
+      fail($sformatf("padded first beat sampled before t0 + %0d in %0d cases (credits/last/sectors/delay):%s",
+                     LATENCY_BOUND, early_cases, early_list));
+    check_counters("after the stall sweep");
+  endtask
+
   // Main
 
   initial begin
@@ -2773,6 +2919,7 @@ module tlr_tb;
       "registers": run_registers();
       "packing_rate": run_packing_rate();
       "deadline_wrap": run_deadline_wrap();
+      "deadline_stall": run_deadline_stall();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -36,7 +36,7 @@ background() {
     shift
     ( step "$name" "$@" > "build/ci/$name.result"; ) &
 }
-background function signoff_step signoff/tlr.toml --only lock,design,bench,mutants,coverage --out build/signoff/tlr.function
+background function signoff_step signoff/tlr.toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/tlr.function
 background xcheck bash tests/xcheck.sh
 background window_depths bash tests/window_depths.sh
 background crc_equivalence make crc-equivalence

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 depths=${WINDOW_DEPTHS:-"6 7 12"}
-runs="workload random credits packing_rate deadline_wrap"
+runs="workload random credits packing_rate deadline_wrap deadline_stall"
 work=build/window_depths
 rm -rf "$work"
 mkdir -p "$work"
