@@ -190,7 +190,14 @@ than that. Each place that keeps the stamp (the flit's record in ingress, the
 rw register and the crossbar's flit tags) therefore also keeps a bit that is
 set once the deadline has passed and stays set. The deadline run of the bench
 returns the credits 20 to 200 cycles after a flit's beat 0 and requires its
-padded first beat one cycle after the flit ahead.
+padded first beat one cycle after the flit ahead. The bit must not be set
+early either: a first beat that waits in the rw register for room while its
+deadline is still ahead would otherwise leave padded before t0 + 12. The
+deadline_stall run of the bench makes that wait happen. It holds the last one
+or two beats of a flit for a credit while the next flit's beat 0, with one to
+three occupied sectors, waits behind them, returns the credit at t0 + 2 to
+t0 + 14, and requires that flit's first beat padded and sampled no earlier
+than t0 + 12.
 
 Staging window and crossbar
 ---------------------------

@@ -80,7 +80,8 @@ aba58a7 (its views) on that build, which ended ``SIGNOFF PASS`` by itself.
 a new machine, which gave ``close-9``'s layout and views, then the release
 run of commit 9e886c5 on that build, which ended ``SIGNOFF PASS`` by itself
 with ``close-9``'s figures.
-``bench-9`` is the function checks of that RTL (bench.rst).
+``bench-9`` is the function checks of that RTL (bench.rst), and ``bench-10``
+the same checks with the bench's deadline_stall run and its planted fault.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 ``place-final``), ir_placement.rst, scan.rst, latency_gaps.rst, bench.rst,
 cts.rst (the CTS runs, and the clock gates by column region), route.rst

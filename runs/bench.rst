@@ -1,6 +1,87 @@
 Bench, coverage and mutants
 ===========================
 
+Run ``bench-10`` is the function step of ``make ci`` (``signoff run
+signoff/tlr.toml --only lock,design,bench,mutants,coverage,faults``) in a
+clean clone of commit 582c638, the bench with its deadline_stall run and the
+RTL of commit 6813d9d, unchanged. The lock check had no lock to compare in
+the clone (N/A); ``signoff lock`` in the working checkout passed.
+
+====================================== ================================ ============
+Figure                                 Result                           Bar
+====================================== ================================ ============
+design                                 14 of 14
+bench                                  16 of 16 items, 12 runs pass
+deadline_stall, cases                  234, 0 early, earliest t0 + 12   none early
+lines                                  100% (721 of 721)                90%
+branches                               100% (277 of 277)                90%
+mutants, all modules                   29 of 30 (2 more proved equal)   26 of 30
+mutants, control                       17 of 20                         14 of 20
+faults                                 1 of 1 (rw_late_inverted caught)
+====================================== ================================ ============
+
+The other bench figures are those of ``bench-9``. The survivors are the same
+four, numbered 7, 99, 102 and 104.
+
+deadline_stall and the fault it catches
+---------------------------------------
+
+The rw register's deadline bit, set while its beat is young instead of once
+its deadline has passed (the condition at line 284 of rtl/tlr_rewrite.sv
+inverted), is the fault in tests/faults/rw_late_inverted.patch. It changes
+an output only when a first beat with fewer than four occupied sectors waits
+in the rw register for room while its deadline is ahead, and then becomes
+the head flit before the deadline: the crossbar then sends it padded at
+once. In the new run room runs out because the flit ahead still holds its
+last sectors for want of a credit, and the waiting beat's sectors with that
+flit's remainder and trailer exceed the window's six entries. No earlier
+run made such a wait with a sparse beat 0 whose later beats were still out.
+With the eleven earlier runs the fault passes every one, both by hand
+(Verilator, depth 6) and in sign-off's faults check, which runs all twelve
+on the planted copy.
+
+deadline_stall starts each of 234 cases from a core reset with the credits
+held. It sends a flit of control sectors (16 to 18 of them, no field) and
+then a flit with 1 to 3 control sectors in beat 0 and a header in each of
+sectors 4 to 7, its beat 1 40 cycles after beat 0. Three or four credits
+come back as the first flit's beat 0 is taken, and the next one is sampled
+at t0 + 2 to t0 + 14, t0 being the edge that takes the second flit's beat 0.
+The second flit's first beat must be padded (its beat 1 is 40 cycles away)
+and sampled at t0 + 12 or later. In every case the first flit's last beat
+was sampled after t0 (held cases 234 of 234), so every case is contended
+and the bench's latency bound does not apply to it.
+
+On the RTL the second flit's first beat was sampled in every case at t0 + 12
+or one edge after the first flit's last beat, whichever is later (that beat
+at t0 + 6 to t0 + 19; printed with +verbose, Verilator, depth 6). On the
+fault, 9 cases sent it early:
+
+=================================== ==================== ====================
+Case (credits/sectors in beat 4 of  First beat, RTL      First beat, fault
+the first flit/sectors in beat 0 of
+the second/delay)
+=================================== ==================== ====================
+3/1/1/4, 3/1/2/4, 3/1/3/4           t0 + 12              t0 + 10
+3/1/1/5, 3/1/2/5, 3/1/3/5           t0 + 12              t0 + 11
+4/3/3/4                             t0 + 12              t0 + 9
+4/3/3/5                             t0 + 12              t0 + 10
+4/3/3/6                             t0 + 12              t0 + 11
+=================================== ==================== ====================
+
+Sign-off's faults check (``[[fault]]`` in signoff/tlr.toml) plants the patch
+in a copy and requires ``run/test=deadline_stall`` to go from pass to fail:
+in ``bench-10`` it did, with the other eleven runs passing on the copy.
+tests/window_depths.sh runs deadline_stall at depths 6, 7 and 12, where it
+passes. By hand (Verilator) the fault also fails it at depth 7, in 10 cases;
+at depth 12 the window never runs out of room with these flits, so there the
+run checks the deadline without reaching the fault's case.
+
+The bench now has twelve runs, the most that the sign-off command takes; a
+further case has to join an existing run.
+
+Run ``bench-9``
+---------------
+
 Run ``bench-9`` is ``signoff run signoff/tlr.toml --only
 lock,design,bench,mutants,coverage,rtl -j 4`` on commit 6813d9d, the RTL with
 the room rule by the incoming beat's sectors, the empty-beat-4 flag, the
@@ -78,7 +159,8 @@ Mutant Change                                     What would show it
                                                   is not specified
 ====== ========================================== ==================================
 
-The numbers are those of the mutant check's report.
+The numbers are those of ``bench-final``'s report; in ``bench-9`` and
+``bench-10`` the same four are 7, 99, 102 and 104.
 
 Counter (7). The mutated adder is that of ``count[5]``, which is
 ``DROP_MISMATCH``. A legal case can reach it. Every counter is 32 bits wide

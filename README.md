@@ -26,7 +26,13 @@ flit's last sectors leave once beat 3 shows an empty beat 4, so the rate
 holds at every window depth; a sticky bit keeps a passed deadline through
 the six-bit age's wrap; and lookup pipe B builds no table-read register
 (doc/plan.rst, runs/bench.rst). The bench's packing_rate and deadline_wrap
-runs fail on the earlier RTL and pass on this one. Run `close-9` laid it
+runs fail on the earlier RTL and pass on this one. Its deadline_stall run
+holds the last beats of a flit for a credit while the next flit's sparse
+beat 0 waits behind them, and requires that flit's padded first beat no
+earlier than t0 + 12; it fails on a planted fault in the rw register's
+deadline bit that the other eleven runs pass, and sign-off's faults check
+plants that fault on every run (runs/bench.rst, run ``bench-10``). The
+sign-off runs below were made with the eleven earlier runs. Run `close-9` laid it
 out from an empty build with the committed flow and then ran `make signoff`
 of main on that build (runs/signoff.rst, section Sign-off run of close-9):
 `SIGNOFF PASS`, 29 checks passed, the rebuilt views byte for byte the
@@ -132,13 +138,13 @@ level's own timing and there is no separate flat-timing step.
 Every figure comes from a run recorded in [runs/](runs/README.rst). Figures on
 paths through the SRAMs rest on their typical-only models, and the IR figures
 also on the specification's macro power, so they are estimates. `make ci`
-passed 7 of 7 checks in a clean clone of commit 4f497b7 with an empty HOME
-in 543 s at the lowest priority, on a new machine beside the start of a
-rebuild of `close-9`: the flow to global placement took 444 s, the early
-sign-off run 84 s and the floorplan check 15 s, with the function checks
-(202 s), the four-state simulation (10 s), the window-depth simulations at
-depths 6, 7 and 12 (339 s) and the CRC equivalence proof with its fault
-(23 s) beside them.
+passed 7 of 7 checks in a clean clone of commit 582c638 with an empty HOME
+in 590 s at the lowest priority, beside the first stages of a rebuild of
+`close-9`: the flow to global placement took 481 s, the early sign-off run
+95 s and the floorplan check 14 s, with the function checks and the planted
+fault (273 s), the four-state simulation (8 s), the window-depth simulations
+at depths 6, 7 and 12 (349 s) and the CRC equivalence proof with its fault
+(25 s) beside them.
 
 ## What is open
 
@@ -168,7 +174,7 @@ Yosys with read_slang, Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state and window-depth simulations, the CRC equivalence proof and its fault, the flow through global placement, `signoff run --early` on it, and the floorplan check |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage, and faults: the planted RTL fault that the bench must catch), the four-state and window-depth simulations, the CRC equivalence proof and its fault, the flow through global placement, `signoff run --early` on it, and the floorplan check |
 | `make signoff` | every stage from synthesis to GDS, the hand-off views, then `signoff run signoff/tlr.toml` and our own scripts (four-state simulation, clock skew, scan shift through every chain, SLVT share, utilization, macro power, the IR record and the checks' bad inputs); hours |
 | `make place` | synthesis, floorplan, scan swap, power grid and placement into `build/tlr/` |
 | `make scan_stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | scan chains, clock tree with post-tree repair, global routing with the balance-pad trim and repair, detailed routing, the timing ECO on the extracted routed block (it reroutes only if something misses), fill with the final database and GDS |
