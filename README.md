@@ -32,7 +32,7 @@ beat 0 waits behind them, and requires that flit's padded first beat no
 earlier than t0 + 12; it fails on a planted fault in the rw register's
 deadline bit that the other eleven runs pass, and sign-off's faults check
 plants that fault in a copy and requires the run to fail (runs/bench.rst,
-run ``bench-10``). The
+run `bench-10`). The
 sign-off runs below were made with the eleven earlier runs. Run `close-9` laid it
 out from an empty build with the committed flow and then ran `make signoff`
 of main on that build (runs/signoff.rst, section Sign-off run of close-9):
