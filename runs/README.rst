@@ -53,6 +53,7 @@ Run                           Stage      WNS clk     TNS clk   Hold    Overflow 
 ``close-8``                   detailed   +9.3 ps     0         +1.7    0        0      89,278     46.5% of the core
 ``close-9``                   detailed   +13.0 ps    0         +1.8    0        0      89,066     46.4% of the core
 ``close-10``                  detailed   +13.0 ps    0         +1.8    0        0      89,066     46.4% of the core
+``close-11``                  detailed   +13.0 ps    0         +1.8    0        0      89,066     46.4% of the core
 ============================= ========== =========== ========= ======= ======== ====== ========== ==========================
 
 n/r: not reached. Hold is not judged before the clock tree. CTS figures use
@@ -79,7 +80,11 @@ aba58a7 (its views) on that build, which ended ``SIGNOFF PASS`` by itself.
 ``close-10`` is ``make handoff`` of commit 4f497b7 from an empty build on
 a new machine, which gave ``close-9``'s layout and views, then the release
 run of commit 9e886c5 on that build, which ended ``SIGNOFF PASS`` by itself
-with ``close-9``'s figures.
+with ``close-9``'s figures. ``close-11`` is ``make handoff`` of commit
+3a30b78 from an empty build, which gave the same layout and views, then the
+release run of commit 5d46271 (the bench with deadline_stall and its planted
+fault) on that build, which ended ``SIGNOFF PASS`` by itself with
+``close-9``'s figures.
 ``bench-9`` is the function checks of that RTL (bench.rst), and ``bench-10``
 the same checks with the bench's deadline_stall run and its planted fault.
 The runs are described in synthesis.rst, placement.rst (``place-w6`` and
@@ -87,6 +92,6 @@ The runs are described in synthesis.rst, placement.rst (``place-w6`` and
 cts.rst (the CTS runs, and the clock gates by column region), route.rst
 (also ``spread-1`` and ``spread-2``, after repair), ir_route.rst, ir_fix.rst,
 crc.rst, signoff.rst (``route-4``, ``route-5``, ``route-6``, ``close-1``
-to ``close-3`` and ``close-5`` to ``close-10``; ``route-memory`` in
+to ``close-3`` and ``close-5`` to ``close-11``; ``route-memory`` in
 route.rst), repeat.rst (``close-4``, ``close-5`` and ``close-7``),
 hold.rst and scan_flop_drc.rst.

@@ -32,8 +32,7 @@ beat 0 waits behind them, and requires that flit's padded first beat no
 earlier than t0 + 12; it fails on a planted fault in the rw register's
 deadline bit that the other eleven runs pass, and sign-off's faults check
 plants that fault in a copy and requires the run to fail (runs/bench.rst,
-run `bench-10`). The
-sign-off runs below were made with the eleven earlier runs. Run `close-9` laid it
+run `bench-10`). Run `close-9` laid it
 out from an empty build with the committed flow and then ran `make signoff`
 of main on that build (runs/signoff.rst, section Sign-off run of close-9):
 `SIGNOFF PASS`, 29 checks passed, the rebuilt views byte for byte the
@@ -48,7 +47,12 @@ layout, its views byte for byte the committed ones; the release run on that
 build passed 30 checks under the release bars (`SIGNOFF PASS`), record 38
 of 38 against `close-9`'s figures (runs/signoff.rst, section Rebuild and
 release run of close-9). Tag `v1.3` marks the commit that holds that
-record. Of the deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and
+record. Those runs had the bench's eleven earlier runs. Run `close-11`
+rebuilt the layout once more from an empty build, again the same, and the
+release run of commit 5d46271, with deadline_stall and its planted fault,
+passed 31 checks (`SIGNOFF PASS`): faults 1 of 1, gatesim 24 of 24 and
+record 42 of 42 (runs/signoff.rst, section Rebuild and release run with
+deadline_stall). Of the deck's markers in rules that sign-off does not judge, the LIG.S.4-5 and
 M1.S.2 markers lie in the kit's layout of the scan flop
 `SDFHx1_ASAP7_75t_L`, one of each in every flop, and the V1.S.4 markers come
 from the router's via onto its CLK pin (runs/scan_flop_drc.rst).
@@ -151,9 +155,10 @@ at depths 6, 7 and 12 (349 s) and the CRC equivalence proof with its fault
 
 - Router time: detailed routing of `close-9` took 14,864 s against 6,493 s
   in `close-8`, with a similar first pass (32,498 violations against
-  32,016). The same passes took 6,937 s in `close-10` on another machine,
-  where every other stage also ran faster (runs/signoff.rst); the cause of
-  the router's larger ratio was not looked into.
+  32,016). The same passes took 6,937 s in `close-10` and 6,184 s in
+  `close-11` on another machine, where every other stage also ran faster
+  (runs/signoff.rst); the cause of the router's larger ratio was not
+  looked into.
 - Router memory: detailed routing holds about 1 GB for each 1% of its first
   pass and peaks at 41.5 GB (42.1 GB in `close-8`), whatever the thread
   count or allocator setting (runs/route.rst, section Router memory); what
