@@ -2681,10 +2681,9 @@ module tlr_tb;
   // four credits come back as the leader's beat 0 is taken, so the leader's
   // last one or two beats wait inside with the follower's beat 0 behind them;
   // the next credit is sampled at t0 + delay, where t0 takes the follower's
-  // beat 0. Some cases
-  // make the follower's beat 0 wait for room while its deadline is still
-  // ahead. In every case the padded first beat must be sampled at t0 + 12 or
-  // later (check_flit fails an earlier one), and it must be padded.
+  // beat 0. Some cases make the follower's beat 0 wait for room while its
+  // deadline is still ahead. In every case the follower's first beat must be
+  // padded and sampled at t0 + 12 or later (check_flit fails an earlier one).
   task automatic run_deadline_stall();
     stimulus_flit follower;
     int first;
